@@ -21,7 +21,7 @@ model: rumur-present
 	tail -n 12 $(BAND_MODEL_DIR)/band_protocol.log; \
 	if [ $$rc -eq 124 ]; then echo "model: time-out after $(BAND_MODEL_TIMEOUT) s" >&2; exit 1; fi; \
 	if [ $$rc -ne 0 ]; then echo "model: violation, trace in $(BAND_MODEL_DIR)/band_protocol.log" >&2; exit 1; fi; \
-	@grep -q "No error found" $(BAND_MODEL_DIR)/band_protocol.log || { echo "model: no verdict in $(BAND_MODEL_DIR)/band_protocol.log" >&2; exit 1; }
+	grep -q "No error found" $(BAND_MODEL_DIR)/band_protocol.log || { echo "model: no verdict in $(BAND_MODEL_DIR)/band_protocol.log" >&2; exit 1; }
 
 # BAD PROTOCOLS
 # Each rule is cleared alone, and the target passes only when the checker
