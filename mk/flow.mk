@@ -1,0 +1,50 @@
+# IMPLEMENTATION FLOW
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 6
+SAD_WORK = $(CURDIR)/$(BUILD)/flow/sad_partition
+SAD_RESULTS = $(SAD_WORK)/results/asap7/sad_partition/base
+SAD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sad_partition/config.mk \
+	WORK_HOME=$(SAD_WORK) NUM_CORES=$(FLOW_CORES) OPENROAD_ARGS="-threads $(FLOW_CORES)"
+SAD_SESSION = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SAD_RESULTS=$(SAD_RESULTS) \
+	openroad -threads $(FLOW_CORES) -exit
+
+.PHONY: synth-sad_partition floorplan-sad_partition place-sad_partition abstract-sad_partition \
+	ci-flow check-floorplan check-floorplan-bad
+
+# signoff reads the synthesized netlist as 1_synth.v
+synth-sad_partition:
+	$(SAD_ORFS) synth
+	cp $(SAD_RESULTS)/1_2_yosys.v $(SAD_RESULTS)/1_synth.v
+
+floorplan-sad_partition: synth-sad_partition
+	$(SAD_ORFS) floorplan
+
+place-sad_partition: floorplan-sad_partition
+	$(SAD_ORFS) place
+
+abstract-sad_partition: place-sad_partition
+	mkdir -p $(SAD_WORK)/abstract
+	for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(SAD_WORK)/abstract \
+	  $(SAD_SESSION) -log $(SAD_WORK)/abstract/$$corner.log flow/sad_partition/abstract.tcl || exit 1; \
+	done
+
+# CI
+# Through global placement, then the checks that fail the landing: unconstrained endpoints, constraints that match
+# nothing, illegal macros and unconnected supplies, in each mode.
+ci-flow: floorplan-sad_partition
+	$(SAD_ORFS) $(SAD_RESULTS)/3_3_place_gp.odb
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode $(SAD_SESSION) -log $(SAD_WORK)/ci_$$mode.log flow/sad_partition/checks.tcl || exit 1; \
+	done
+
+check-floorplan:
+	CHECK_RESULTS=$(SAD_RESULTS) CHECK_CONFIG=flow/sad_partition/config.mk \
+	openroad -exit -log $(SAD_WORK)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The same check on the placed database with one broadcast pin moved to the south edge, which must fail.
+check-floorplan-bad:
+	if CHECK_RESULTS=$(SAD_RESULTS) CHECK_CONFIG=flow/sad_partition/config.mk CHECK_BREAK=move_pin \
+	  openroad -exit -log $(SAD_WORK)/check_floorplan_bad.log scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-bad: a moved pin passed"; exit 1; fi
+	@echo "check-floorplan-bad: the moved pin was caught"
