@@ -120,8 +120,9 @@ module ms_row_store (
   assign ring_beat_valid = accept;
   assign ring_beat_data = in_data;
 
-  // The frame ring is sized so that its guard never holds the input
-  assert property (@(posedge clk) disable iff (!rst_core_n) !(in_valid && ring_block));
+  // The frame ring is sized so that its guard never holds the input. The check starts four edges late, because
+  // the reset synchronizers hold random values for the first edges after power-up.
+  assert property (@(posedge clk) disable iff (!rst_core_n) ##4 ((in_valid & ring_block) == 1'b0));
 
   // TILE ROW HOLD
   // The input waits after the last beat of a tile row until its eight records have left the
