@@ -1,7 +1,7 @@
 # SIMULATION
 SIM_DIR := $(BUILD)/sim
 SIM_RTL := rtl/ms_pkg.sv $(filter-out rtl/ms_pkg.sv rtl/droop_temp_sensor.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_MODELS := tb/ms_sensor_env.sv $(sort $(wildcard models/*.v)) models/droop_temp_sensor.sv tb/ICGx2_ASAP7_75t_R.sv
+SIM_MODELS := tb/ms_sensor_env.sv $(sort $(wildcard models/*.v)) models/droop_temp_sensor.sv models/ICGx2_ASAP7_75t_R.sv
 SIM_RUNS := workload backpressure reset_core reset_ahb alarm alarm_reset malformed frame_change ahb_traffic
 SIM_PERIOD := 0.8889
 SIM_SEED ?= 2
@@ -62,3 +62,27 @@ alarm-stop: $(SIM_DIR)/alarm_stop/obj/Valarm_stop_tb
 	@total=0; failed=""; \
 	$(call sim_run,$<,$(SIM_DIR)/alarm_stop/alarm_stop.log,,alarm_stop); \
 	$(sim_verdict)
+
+# PARTITION UNIT BENCH
+UNIT_SOURCES := rtl/ms_pkg.sv rtl/ms_regfile_128x64.sv rtl/ms_clock_gate.sv models/fakeregfile_128x64.v \
+  models/ICGx2_ASAP7_75t_R.sv $(sort $(wildcard rtl/sad_*.sv)) tests/unit/sad_partition_unit_tb.sv
+UNIT_SIZES := 12 13 16 20
+
+.PHONY: unit-sim
+
+$(SIM_DIR)/unit_c%/obj/Vsad_partition_unit_tb: $(UNIT_SOURCES)
+	mkdir -p $(@D)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DMS_SAD_COLUMNS=$* \
+	  --top-module sad_partition_unit_tb --Mdir $(@D) $(UNIT_SOURCES)
+
+unit-sim: $(foreach size,$(UNIT_SIZES),$(SIM_DIR)/unit_c$(size)/obj/Vsad_partition_unit_tb)
+	@failed=""; \
+	for size in $(UNIT_SIZES); do \
+	  for partition in 0 3; do \
+	    log=$(SIM_DIR)/unit_c$$size/p$$partition.log; \
+	    $(SIM_DIR)/unit_c$$size/obj/Vsad_partition_unit_tb +partition=$$partition > $$log 2>&1; \
+	    if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "C=$$size p=$$partition PASS"; \
+	    else echo "C=$$size p=$$partition FAIL $$log"; failed="$$failed $$size/$$partition"; fi; \
+	  done; \
+	done; \
+	[ -z "$$failed" ]

@@ -1,4 +1,4 @@
-// Simulation model of the kit's clock gate cell, latching the enable while the clock is low.
+// Simulation model of the kit's clock gate cell for Verilator, whose reading of the kit's own model leaves its delayed inputs undriven.
 module ICGx2_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
