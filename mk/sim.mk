@@ -10,7 +10,7 @@ SIM_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 --x-assign unique --x-in
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TIMESCALEMOD
 SIM_OPTIONS := +verilator+rand+reset+$(SIM_RANDOM_RESET) +verilator+seed+$(SIM_SEED)
 
-.PHONY: sim sim-c13 sim-c20 alarm-stop
+.PHONY: sim sim-c13 sim-c16 sim-c20 alarm-stop
 
 # The verdict follows the bench rules: the last line before the simulator's own report is BENCH PASS,
 # and no line reports a failure.
@@ -53,7 +53,7 @@ sim: $(SIM_DIR)/obj/Vmotion_stats_tb
 	done; \
 	$(sim_verdict)
 
-sim-c13 sim-c20: sim-c%: $(SIM_DIR)/c%/obj/Vmotion_stats_tb
+sim-c13 sim-c16 sim-c20: sim-c%: $(SIM_DIR)/c%/obj/Vmotion_stats_tb
 	@total=0; failed=""; \
 	$(call sim_run,$<,$(SIM_DIR)/c$*/workload.log,+test=workload +block_rows=2,workload-c$*); \
 	$(sim_verdict)

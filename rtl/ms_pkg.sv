@@ -2,7 +2,7 @@
 package ms_pkg;
 
 `ifndef MS_SAD_COLUMNS
-`define MS_SAD_COLUMNS 16
+`define MS_SAD_COLUMNS 12
 `endif
 
   // FRAME GEOMETRY

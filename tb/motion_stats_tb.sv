@@ -22,7 +22,7 @@ module motion_stats_tb;
 `ifdef MS_SAD_COLUMNS
   localparam int SAD_COLUMNS = `MS_SAD_COLUMNS;
 `else
-  localparam int SAD_COLUMNS = 16;
+  localparam int SAD_COLUMNS = 12;
 `endif
   localparam int COLUMN_GROUPS = SAD_COLUMNS < 16 ? (64 + SAD_COLUMNS - 1) / SAD_COLUMNS : 4;
 
@@ -711,7 +711,7 @@ module motion_stats_tb;
 
   // RUNS
   task automatic run_workload();
-    watchdog_cycles = 40000 + longint'(block_rows) * BLOCKS_PER_ROW * 64 * 8;
+    watchdog_cycles = 40000 + longint'(block_rows) * BLOCKS_PER_ROW * 64 * (COLUMN_GROUPS + 2);
     start_up("motion");
     start_pixels();
     wait_records(TILE, TILES_PER_FRAME);
@@ -732,7 +732,7 @@ module motion_stats_tb;
   endtask
 
   task automatic run_backpressure();
-    watchdog_cycles = 200000;
+    watchdog_cycles = longint'(200000) * COLUMN_GROUPS / 4;
     start_up("motion");
     gap_percent = 30;
     pause_chance = 20;
@@ -749,7 +749,7 @@ module motion_stats_tb;
   task automatic run_reset_core();
     logic [31:0] value;
     int second;
-    watchdog_cycles = 200000;
+    watchdog_cycles = longint'(200000) * COLUMN_GROUPS / 4;
     start_up("motion", "restart");
     irq_forbidden = 1;
     reg_write(REG_IRQ_ENABLE, IRQ_ALARM);
@@ -799,7 +799,7 @@ module motion_stats_tb;
 
   task automatic run_reset_ahb();
     int pending;
-    watchdog_cycles = 200000;
+    watchdog_cycles = longint'(200000) * COLUMN_GROUPS / 4;
     start_up("motion");
     ms_sensor_env::temperature = 10'h1A5;
     reg_write(REG_THRESHOLD, 32'h24);
@@ -859,7 +859,7 @@ module motion_stats_tb;
   endtask
 
   task automatic run_alarm();
-    watchdog_cycles = 200000;
+    watchdog_cycles = longint'(200000) * COLUMN_GROUPS / 4;
     start_up("motion");
     reg_write(REG_IRQ_ENABLE, IRQ_ALARM);
     start_pixels();
@@ -901,7 +901,7 @@ module motion_stats_tb;
   endtask
 
   task automatic run_alarm_reset();
-    watchdog_cycles = 700000;
+    watchdog_cycles = longint'(700000) * COLUMN_GROUPS / 4;
     start_up("motion", "restart");
     start_pixels();
     wait_records(VECTOR, 30);
@@ -928,7 +928,7 @@ module motion_stats_tb;
     int vectors = 0;
     int means = 0;
     int tiles = 0;
-    watchdog_cycles = 250000;
+    watchdog_cycles = longint'(250000) * COLUMN_GROUPS / 4;
     start_up("malformed");
     reg_write(REG_IRQ_ENABLE, IRQ_INPUT_ERROR);
     start_pixels();
@@ -955,7 +955,7 @@ module motion_stats_tb;
   endtask
 
   task automatic run_frame_change();
-    watchdog_cycles = 700000;
+    watchdog_cycles = longint'(700000) * COLUMN_GROUPS / 4;
     start_up("motion");
     start_pixels();
     wait_records(VECTOR, BLOCK_ROWS * BLOCKS_PER_ROW + 4);
@@ -967,7 +967,7 @@ module motion_stats_tb;
   task automatic run_ahb_traffic();
     logic [31:0] value;
     int last;
-    watchdog_cycles = 200000;
+    watchdog_cycles = longint'(200000) * COLUMN_GROUPS / 4;
     start_up("motion");
     ms_sensor_env::temperature = 10'h2B7;
 
