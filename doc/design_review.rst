@@ -6,8 +6,9 @@ concrete cases through it and recomputed its budgets. A second review of the rev
 crossings, the clock stop and the IR run. Every fault they could show is listed below with its fix. The fixes are
 part of the specification.
 
-Coverage marked "planned" does not exist yet. Coverage marked "written" exists in the repository but has no
-recorded passing run yet. Bench runs are ``+test=NAME`` runs of ``tb/motion_stats_tb.sv``.
+Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make sim`` and by ``signoff run
+--only bench``, the own tests by their make targets). Coverage marked "planned" does not exist yet. Bench runs are
+``+test=NAME`` runs of ``tb/motion_stats_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -24,41 +25,42 @@ recorded passing run yet. Bench runs are ``+test=NAME`` runs of ``tb/motion_stat
        mixes old and new rows. Within a row, word 4 is read by ``x0`` = 68 and freed by ``x0`` = 72.
      - serious
      - After START of block ``k`` the partition accepts nothing until block ``k`` has begun.
-     - ``make model`` (written), ``workload`` with each block compared to the reference model, ``x0`` = 232
-       included (planned)
+     - ``make model`` and ``make model-bad`` (pass), ``workload`` with each block compared to the reference
+       model, ``x0`` = 232 included (passes)
    * - 2
      - With one block register, row ``i`` is read at cycles ``i`` to ``248+i``. Loading the next block after the
        last read adds 8 beats and the link latency, about 264 cycles per block.
      - moderate
      - Two 512-bit block registers. The partition grows to about 88 um a side.
-     - ``workload``, ``FIGURE cycles_per_block`` = 256 at ``C`` = 16 (planned)
+     - ``workload``, ``FIGURE cycles_per_block`` = 64 per column group: 384 at ``C`` = 12, 256 at ``C`` = 16
+       (``make sim-c16``) (passes)
    * - 3
      - 135 is not a multiple of 12. With rows numbered within a frame, row 4 of the next frame lands in the slot
        of row 124 while block row 31 still reads it, and a stall on "row ``r-12``" does not catch it.
      - moderate
      - A row counter that runs on across frames, and input stalls on slot occupancy.
-     - ``frame_change``, block row 31 checked against the model while the next frame streams in (planned)
+     - ``frame_change``, block row 31 checked against the model while the next frame streams in (passes)
    * - 4
      - The alarm stops the arrays mid-block and ``rst_n`` alone is pulsed. The array flops see no edge and keep
        the old block, then deliver four results that no block owns.
      - serious
      - ``reset_pending`` on the free clock, cleared by the first array edge after release. The array resets on
        either, and ``bcast_ready`` stays low until it clears.
-     - ``alarm_reset`` (planned), ``make model`` (written)
+     - ``alarm_reset``, ``make model``, ``make unit-sim`` (pass)
    * - 5
      - A row of 29 beats shifts the ring stream by 8 pixels for all later frames. An early ``pix_sof`` skips the
        last block row, where the next frame's first band used to be loaded.
      - serious
      - Every row forced to 30 beats at its header, input errors counted with an interrupt, a frame after an early
        end has no reference, and each frame starts with a full band load.
-     - ``malformed`` with the ``malformed`` case files (planned)
+     - ``malformed`` with the ``malformed`` case files (passes)
    * - 6
      - Groups every ``C`` columns need five band words at ``C`` = 19 (offset 7 plus 26 pixels). A ``C`` that does
        not divide 64 compares columns past ``dx`` = +31, and +32 reads back as -32 in six bits.
      - serious
      - Groups every ``min(C, 16)`` columns, ``dx`` above +31 masked, values outside 12 to 20 rejected at
        elaboration.
-     - ``make sim-c13``, ``make sim-c20`` (planned)
+     - ``make sim-c13``, ``make sim-c20``, ``make unit-sim`` at 12, 13, 16 and 20 (pass)
    * - 7
      - ``pix_ready`` with a plain synchronous reset is still high at the edge where the reset is first seen, and
        that beat is lost. After ``hresetn`` alone an event receiver whose last-seen flop resets to 0 raises a
@@ -66,43 +68,44 @@ recorded passing run yet. Bench runs are ``+test=NAME`` runs of ``tb/motion_stat
      - moderate
      - Port ready and valid flops cleared one edge before the logic behind them. Crossings carry held levels,
        receivers load the synchronized level after reset, and config is sent in a loop.
-     - ``reset_core``, ``reset_ahb`` (planned)
+     - ``reset_core``, ``reset_ahb`` (pass)
    * - 8
      - At 290 x 223 um the cluster leaves a west part 106 um wide. Three stacked ring macros need 252 um of
        height, and three columns of them leave 6 um for the pin channels and the west logic.
      - serious
      - Ring in two upright columns (three and two) around a 30 um logic channel, west strip for the port, row
        store and gradient unit, die 345 x 265 um.
-     - first top floorplan and global route, ``make check-floorplan`` (planned)
+     - first top floorplan and global route (planned), ``make check-floorplan`` (partition only so far)
    * - 9
      - ``C`` = 12 gives 384 cycles per block and ``C`` = 13 to 15 give 320. Values above 16 give 256 but only
        repeat candidates.
      - moderate
      - No change. The accepted range stands at 64 cycles per column group. ``C`` is chosen within 12 to 16 by the
-       cell count at first synthesis, and never above 16.
-     - sign-off goal ``cycles_per_column_group`` <= 64, cell count of the first synthesis (planned)
+       cell count at first synthesis, and never above 16. The first synthesis gave 34,920 cells at 16 and 29,033
+       at 12 against 22,000 planned, so ``C`` is 12 (384 cycles per block).
+     - sign-off goal ``cycles_per_column_group`` <= 64 (bench figure 384 / 6), the partition sizing record in
+       ``runs/`` (passes)
    * - 10
      - An AHB transfer in the first cycle after ``hresetn`` rises is accepted on ``ahb_ready``, which the slave
        of the previous data phase drives, while the register logic is still in reset. It completes and is lost.
      - serious
      - ``ahb_readyout`` high when idle and in reset. The front end uses ``hresetn`` directly and is live from the
        first ``hclk`` edge after release. Wait states until the registers are released.
-     - ``reset_ahb`` (planned)
+     - ``reset_ahb`` (passes)
    * - 11
      - The array clock stops while a finished result is flagged. The running link takes it, and takes it again
        at the next cycle because the flag stays high. A result from before a core reset can also leave after it.
      - serious
      - Every transfer between link side and array completes only in a cycle with an array edge. Result transfers
        are blocked while ``reset_pending`` is set.
-     - ``alarm``, ``alarm_reset`` (planned), ``make model`` and the partition unit bench
-       ``tests/unit/sad_partition_unit_tb.sv`` (written)
+     - ``alarm``, ``alarm_reset``, ``make model`` and the partition unit bench ``make unit-sim`` (pass)
    * - 12
      - An asynchronous reset assertion reaches synchronous logic and the ISP and DMA ports at an arbitrary time,
        so ``ready`` and ``valid`` change mid-cycle.
      - serious
      - Both edges of each reset are synchronized. Port ready and valid flops are cleared first and the logic
        behind them one cycle later. Ready rises only after that logic is released.
-     - ``reset_core`` (planned)
+     - ``reset_core`` (passes)
    * - 13
      - The top's IR run has no load for the partitions, which hold 88,000 of the 102,000 cells and 16 SRAMs
        (24 mW). The measured top drop means little.
@@ -117,7 +120,7 @@ recorded passing run yet. Bench runs are ``+test=NAME`` runs of ``tb/motion_stat
      - Four-phase request and acknowledge, only the request's rise is an event, the acknowledge follows the
        level, receivers load last-seen from the synchronized level after their reset, and senders wait for
        the acknowledge to fall.
-     - ``reset_core``, ``reset_ahb`` with no false interrupt (planned), flat crossing checks (planned)
+     - ``reset_core``, ``reset_ahb`` with no false interrupt (pass), flat crossing checks (planned)
 
 Checked and found sound
 -----------------------

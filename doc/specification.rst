@@ -35,7 +35,7 @@ between frames gives the vector (-3, +2).
 Tie rule
 ^^^^^^^^
 
-Each candidate gets the 30-bit key ``{sad[13:0], l1[5:0], dyo[4:0], dxo[5:0]}``, with ``l1 = |dx| + |dy|``,
+Each candidate gets the 31-bit key ``{sad[13:0], l1[5:0], dyo[4:0], dxo[5:0]}``, with ``l1 = |dx| + |dy|``,
 ``dyo = dy + 16`` and ``dxo = dx + 32``. The best candidate has the smallest key in unsigned comparison. That is the
 smallest SAD, then the smallest ``|dx| + |dy|``, then the smallest ``dy``, then the smallest ``dx``. A masked
 candidate cannot be chosen. The partition returns its best key and the top takes the smallest of the four partition
@@ -132,7 +132,9 @@ Partition, ``sad_partition``
   registers. The next block lands in the other register while the current one is searched, and blocks follow each
   other without a gap.
 * Search order. Each cycle the array matches one block row against ``C`` candidate columns at one ``dy``. ``C``
-  is ``SAD_COLUMNS`` in ``ms_pkg``. A column group takes 64 cycles (8 values of ``j`` times 8 rows), and the groups
+  is ``SAD_COLUMNS`` in ``ms_pkg``, 12 in this design: the first synthesis gave 34,920 cells at 16 against the
+  planned 22,000, and the design review's sizing finding then sets ``C`` to the value within 12 to 16 that comes
+  nearest (29,033 cells at 12). A column group takes 64 cycles (8 values of ``j`` times 8 rows), and the groups
   run one after the other. Column group ``g`` starts at ``dx = -32 + g*min(C, 16)``. Candidates above ``dx = +31``
   and those that leave the frame are masked.
 * Result. One 32-bit word per block with the best key's fields and a flag for no valid candidate (all eight
@@ -216,9 +218,12 @@ or ``scan_en`` high). The link side keeps the free clock while the array is stop
 * Every transfer between the link side and the array, in either direction, completes only in a cycle with
   ``array_edge`` high, so both sides act on the same edge. Otherwise a result flag that stays high across a stop
   would be taken twice by the running link.
-* The array keeps up to two finished results (a holding register and the link's output register). Block ``k+1``
-  begins only when the holding register is empty. A stall at the east port thus stalls the array only at block
-  boundaries.
+* A finished result moves from the running minimum to the holding register and on to the link's output register
+  (``rslt_data``) without waiting for a following block, so the last block of a frame also returns. Block ``k+1``
+  begins only when the holding register is empty and, while an earlier result is still in the pipeline, the output
+  register is empty too. The holding register alone is not enough: with the east port stalled for more than one
+  block, a third result would arrive with both registers full and be lost. A stall at the east port thus stalls
+  the array only at block boundaries, and in steady state blocks still follow every ``64*G`` cycles.
 * ``reset_pending`` is a flop on the free clock. It is set while ``rst_n`` is low and cleared at the first array
   edge with ``rst_n`` high. The array is reset by ``rst_n`` low or ``reset_pending``. A core reset during a stop
   therefore still reaches the array flops, which have synchronous reset and see no edge while stopped.
