@@ -1,0 +1,59 @@
+include = "signoff/sad_partition.limits.toml"
+design = "designs/sad_partition.json"
+patience = 3
+
+[files]
+synth = "build/flow/sad_partition/results/asap7/sad_partition/base/1_synth.v"
+odb = "build/flow/sad_partition/results/asap7/sad_partition/base/6_final.odb"
+gds = "build/flow/sad_partition/results/asap7/sad_partition/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# The top's own macros, for the bench that tests the partitions where they stand
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "droop_temp_sensor"
+model = ["tb/ms_sensor_env.sv", "models/droop_temp_sensor.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sad_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sad_partition_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the project's scan script after floorplan and placement"
+
+# Provisional partition port budgets, until they are set from the top floorplan at RTL freeze. The links are
+# registered at both ends, so each side gets half the period; array_stop feeds only the port flop.
+[[timing.port]]
+name = "array_stop"
+modes = ["func"]
+input_ns = [0.02, 0.622]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
