@@ -23,7 +23,7 @@ ci-model:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory model-check
 
-ci-early: ci-flow
+ci-early:
 	signoff run signoff/sad_partition.toml -j $(THREADS) --out $(BUILD)/signoff/early_sad_partition \
 	  --early $(BUILD)/flow/sad_partition/results/asap7/sad_partition/base/3_3_place_gp.odb
 	$(MAKE) --no-print-directory synth-motion_stats

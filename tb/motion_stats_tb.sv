@@ -701,6 +701,16 @@ module motion_stats_tb;
     ms_sensor_env::droop_code = DROOP_QUIET;
   endtask
 
+  task automatic wait_irq_rise(int limit);
+    int waited = 0;
+    do begin
+      @(negedge hclk);
+      waited++;
+    end while (irq !== 1'b1 && waited < limit);
+    if (irq !== 1'b1)
+      fail($sformatf("no interrupt %0d hclk cycles after an enabled alarm", limit));
+  endtask
+
   task automatic core_reset_pulse(int cycles);
     $display("core reset at cycle %0d: pix_valid %b pix_ready %b, AHB %s", cycle, pix_valid, pix_ready,
              data_busy || address_busy ? "busy" : "idle");
@@ -712,7 +722,7 @@ module motion_stats_tb;
   // RUNS
   task automatic run_workload();
     watchdog_cycles = 40000 + longint'(block_rows) * BLOCKS_PER_ROW * 64 * (COLUMN_GROUPS + 2);
-    start_up("motion");
+    start_up("spread");
     start_pixels();
     wait_records(TILE, TILES_PER_FRAME);
     wait_records(VECTOR, block_rows * BLOCKS_PER_ROW);
@@ -732,12 +742,20 @@ module motion_stats_tb;
   endtask
 
   task automatic run_backpressure();
-    watchdog_cycles = longint'(200000) * COLUMN_GROUPS / 4;
-    start_up("motion");
+    watchdog_cycles = longint'(200000) * COLUMN_GROUPS / 4 + 10000;
+    start_up("spread");
     gap_percent = 30;
     pause_chance = 20;
     ready_random = 1;
     start_pixels();
+
+    // An east stall long enough to fill every result buffer and stop the search at a block boundary
+    wait_records(VECTOR, 12);
+    while (ready_low_left > 0)
+      @(posedge clk);
+    ready_low_left = 8000;
+    wait_clk(8000);
+
     wait_records(TILE, TILES_PER_FRAME);
     wait_records(VECTOR, 2 * BLOCKS_PER_ROW);
     wait_records(MEAN, 2);
@@ -894,6 +912,23 @@ module motion_stats_tb;
     reg_expect(REG_ALARM, 32'h0002_0000);
     reg_expect(REG_IRQ_STATUS, IRQ_ALARM, IRQ_ALARM);
 
+    // Clear in the first cycle after the interrupt rises
+    // One alarm rise sets the bit once, so a clear that follows it at once must hold.
+    reg_write(REG_IRQ_STATUS, IRQ_ALARM);
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_ALARM);
+    fork
+      hold_droop(5);
+      wait_irq_rise(400);
+    join
+    reg_write(REG_IRQ_STATUS, IRQ_ALARM);
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_ALARM);
+    @(posedge hclk);
+    if (irq !== 1'b0)
+      fail("interrupt raised again after a clear that followed its alarm");
+    wait_clk(100);
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_ALARM);
+    reg_expect(REG_ALARM, 32'h0003_0000);
+
     wait_records(TILE, TILES_PER_FRAME);
     wait_records(VECTOR, 2 * BLOCKS_PER_ROW);
     wait_records(MEAN, 2);
@@ -956,7 +991,7 @@ module motion_stats_tb;
 
   task automatic run_frame_change();
     watchdog_cycles = longint'(700000) * COLUMN_GROUPS / 4;
-    start_up("motion");
+    start_up("spread");
     start_pixels();
     wait_records(VECTOR, BLOCK_ROWS * BLOCKS_PER_ROW + 4);
     wait_records(MEAN, BLOCK_ROWS);
