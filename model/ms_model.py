@@ -445,7 +445,8 @@ def spread_reference(rng):
     height = FRAME_HEIGHT + 2 * margin
     canvas = rng.integers(SPREAD_LEVELS[0], SPREAD_LEVELS[1], (height, FRAME_WIDTH + 2 * margin))
 
-    # Rows below the frame repeat the last 16 frame rows, as stale band slots would.
+    # Rows below the frame repeat with the band's period of 16 rows, so a candidate below the bottom edge
+    # would match exactly if it were not masked.
     for y in range(margin + FRAME_HEIGHT, height):
         canvas[y] = canvas[y - BOTTOM_PERIOD]
     return canvas
