@@ -1,0 +1,134 @@
+Own checks: four-state run, scan shift and floorplan targets
+=============================================================
+
+These are the project's checks beside sign-off. Each one is a make target, and each was seen to fail once on a
+deliberately bad input (the ``-bad`` targets, which pass only when the check catches the fault). The databases
+were read while the flows were still being run, so the figures below belong to the files named with them.
+
+Four-state run (``make xcheck``)
+--------------------------------
+
+Icarus 13 runs ``tests/xcheck/motion_stats_xcheck_tb.sv`` on the top RTL with the SRAM, clock gate and sensor
+models. Core and AHB resets are asserted at time 0, ``rst_n`` for 8 ``clk`` cycles and ``hresetn`` for 4
+``hclk`` cycles. It then writes IRQ_ENABLE, reads ID, sends 20 rows of frame 0 and reads and clears IRQ_STATUS.
+From the third edge of each clock after its reset is asserted, ``pix_ready``, ``res_valid``, ``scan_out``,
+``ahb_readyout``, ``ahb_resp`` and ``irq`` are sampled mid-cycle, ``res_data[63:60]`` while ``res_valid`` is
+high, and ``ahb_rdata`` at each completing read. The run fails on any unknown bit, and also when no record left
+the east port or ``irq`` never rose, since those checks would then be empty.
+
+::
+
+    clk edges 2176, records 8
+    XCHECK PASS
+
+The run takes 4 s. The 8 records are the TILE records of tile row 0. VECTOR and ROW_MEAN records need a full
+reference frame and are not reached, and neither are the partitions' result paths.
+
+Icarus 13 does not accept two constructs of the sources. Both are legal SystemVerilog, so they are limits of
+Icarus. The make rule works on copies under ``build/xcheck/src`` and prints what it removes:
+
+* ``rtl/ms_row_store.sv`` line 125, ``assert property (... ##4 ...)``: Icarus cannot parse a sequence delay,
+  even with ``-gno-assertions``. Single-line concurrent assertions are removed from the copies, and Icarus would
+  not run them anyway.
+* ``models/droop_temp_sensor.sv`` line 13, ``ms_sensor_env::threshold_seen <= threshold``: Icarus rejects a
+  package variable as the target of an assignment. The line only feeds the testbench's observation variable.
+
+The sensor model also uses ``#490ns`` without a ``timescale``. Icarus defaults to 1 s units, which rounds those
+delays to 0 and hangs the run at time 0. The rule gives Icarus ``+timescale+1ns/1ps``, as ``make sim`` gives
+Verilator ``--timescale 1ns/1ps``.
+
+``make xcheck-bad`` builds a copy of the bench under ``build/xcheck/bad`` with ``RESET_CYCLES = 0``, so
+``rst_n`` rises before the first ``clk`` edge and the core never sees a reset::
+
+    FAIL 2.670 ns: pix_ready is unknown (...x)
+    FAIL 2.670 ns: res_valid is unknown (...x)
+    FAIL 4450.445 ns: run did not finish
+    xcheck-bad: the unknown outputs were caught
+
+Scan shift (``make scan-sim-LEVEL``)
+------------------------------------
+
+``tests/scan/scan_netlist.tcl`` reads the newest database from detailed placement on (or ``SCAN_ODB``). It traces
+each chain from ``scan_in[c]`` through SI and QN of the scan flops, through the buffers and inverters that hold
+repair adds, and through the chains of hardened blocks. Every flop of the level must be on exactly one chain.
+It then writes the netlist without the taps, the chain lengths and inversions, a wrapper that ties all other
+inputs low with ``scan_en`` and ``scan_mode`` high, and latch models of the clock gates. The cell models are
+Yosys's reading of the SS Liberty files of the three Vt flavours. Verilator (3 jobs) runs
+``tests/scan/scan_shift_tb.sv`` at 200 MHz. A pseudo-random stream goes into each chain for the longest chain
+plus 320 cycles. Each output must equal the input delayed by the traced length, inverted as traced. The bench
+also searches for the delay that does match, so a short or long chain is reported with its real length.
+
+``make scan-sim-sad_partition`` on ``4_cts.odb`` of the partition (56 s, most of it Verilator's build):
+
+======= ====== ========== =======
+chain   flops  inverting  result
+======= ====== ========== =======
+0       1744   no         PASS
+1       1745   yes        PASS
+======= ====== ========== =======
+
+All 3,489 flops are on the two chains. The same run on ``3_3_place_gp.odb`` passed before hold buffers were
+added. The first version of the bench reported chain 1 one flop short, because a variable declared with an
+initializer inside the loop kept chain 0's result. The initializer was split from the declaration.
+
+``make scan-sim-bad-sad_partition`` bypasses the middle flop of chain 0 in the database in memory after the
+trace, and writes that netlist under ``build/scan_sim/sad_partition_broken``::
+
+    broken: u_link/slot\[0\]\[63\]$_DFFE_PP_ bypassed on chain 0
+    chain 0: 1744 flops traced, no shift delay up to 1809 matches, FAIL
+    chain 1: 1745 flops, PASS
+
+For the top, ``make scan-netlist-motion_stats`` on the top's ``3_place.odb`` traced 11 chains: 0 to 7 through
+the partitions (1,744 or 1,745 flops each), 8 and 9 with 1,814 and 1,815 top flops, and 10 with 105 ``hclk``
+flops, all 3,734 top flops chained. ``make scan-sim-motion_stats`` was not run, because the top's database was
+still changing.
+
+Floorplan targets (``make check-targets``)
+------------------------------------------
+
+``scripts/check_targets.tcl`` prints one line per target and exits non-zero on any miss or any target it could
+not measure. A level without a placed database fails every target as not measured.
+
+=============== ======================= ========================================== ======
+level           target                  figure                                     result
+=============== ======================= ========================================== ======
+sad_partition   starting utilization    54.32% (``2_1_floorplan.odb``)             PASS
+sad_partition   SLVT share              1.8%, 530 of 30,198 cells                  PASS
+sad_partition   port register clock     not measured, no clock tree                FAIL
+motion_stats    SLVT share              19.1%, 5,862 of 30,743 cells               PASS
+motion_stats    channels                11.97 to 12.01 um, limit 12                FAIL
+motion_stats    sensor distance         2.19 to 2.26 um, limit 20                  PASS
+motion_stats    sensor halo             instance halo of 4 um, 0 cells inside      PASS
+motion_stats    sensor routing block    M1 to M5 covered                           PASS
+motion_stats    port register clock     not measured, no clock tree                FAIL
+=============== ======================= ========================================== ======
+
+The partition figures are from ``3_5_place_dp.odb`` and the top's from ``3_place.odb``. On the top's
+``3_4_place_resized.odb``, before legalization, 10 cells of ``u_merge`` and placement buffers stood inside the
+sensor's halo. The legalized database has none.
+
+The horizontal channel (``u_sad0`` to ``u_sad1`` and ``u_sad2`` to ``u_sad3``) is 12.014 um wide, 14 nm over the
+limit. The vertical one is 11.966 um. This is a real miss of the floorplan, so it stays a FAIL.
+
+The routing block on M4 leaves open a strip from the sensor's pin edge to one M4 pitch past its pins, because the
+pins are on M4. The macro's own obstructions in ``views/droop_temp_sensor.lef`` cover the rest of the body on
+M1 to M5, and so do the top's blockages.
+
+Skew and insertion delay at the port registers need a clock tree. With a tree the script times the database at
+the slow corner with placement parasitics and reports the mean arrival and the spread at the clock pins of
+registers on port paths. On the partition's ``4_cts.odb`` this gave 156 registers, 434 ps mean insertion and
+51 ps of spread. The specification gives no limit for either figure, so the item fails as not judged until it
+does. Skew at the port registers of one level is also part of sign-off's ``clocks`` check.
+
+``make check-targets-bad`` swaps two cells in five of the partition's placed database to their SLVT twins in
+memory::
+
+    sad_partition  slvt_share   41.1% (12397 of 30198 cells, limit 28%)   FAIL
+    check-targets-bad: the SLVT share was caught
+
+Not checked
+-----------
+
+* The top's scan shift simulation (the netlist trace only).
+* VECTOR and ROW_MEAN records, and the partitions' link and result paths, in the four-state run.
+* The sensor halo inside the partitions, which is the corner blockage that ``make check-floorplan`` checks.
