@@ -1,0 +1,74 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(PROJECT_DIR)/flow/motion_stats
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_LIB = $(PROJECT_DIR)/flow/lib
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = motion_stats
+export DESIGN_NICKNAME = motion_stats
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/ms_pkg.sv \
+                       $(filter-out %/ms_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/ms_*.sv))) \
+                       $(PROJECT_DIR)/rtl/droop_temp_sensor.sv \
+                       $(PROJECT_DIR)/rtl/motion_stats.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/motion_stats_func.sdc
+export MOTION_STATS_SDC = $(SDC_FILE)
+
+# MACROS
+# The partitions, the sensor and the SRAMs are black boxes, read through their Liberty and LEF.
+PARTITION_VIEWS = $(PROJECT_DIR)/build/flow/sad_partition/abstract/sad_partition
+SENSOR_VIEWS = $(PROJECT_DIR)/views/droop_temp_sensor
+KIT_MACRO_LIBS = $(KIT_DIR)/lib/NLDM/fakeram7_256x256.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram7_256x256.lef \
+                         $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+                         $(SENSOR_VIEWS).lef \
+                         $(PARTITION_VIEWS).lef
+export ADDITIONAL_LIBS = $(KIT_MACRO_LIBS) $(SENSOR_VIEWS)_slow.lib $(PARTITION_VIEWS)_slow.lib
+export GDS_ALLOW_EMPTY = fake.* droop_temp_sensor sad_partition
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops and clock buffers are LVT; SLVT is left to the mapper and the resizer.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(SENSOR_VIEWS)_slow.lib $(PARTITION_VIEWS)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(SENSOR_VIEWS)_fast.lib $(PARTITION_VIEWS)_fast.lib
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
+
+# DFFHQx4 has no scan twin, so the mapper must use DFFHQN. The platform assigns this list after the design's
+# settings, and only override keeps it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# FLOORPLAN
+# The width takes the west strip, the two ring columns with their channel and the partition cluster; the height
+# keeps the outline near 1.3:1.
+export DIE_AREA = 0 0 362.664 278.91
+export CORE_AREA = 1.08 1.08 361.584 277.83
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Timing repair after the tree runs in the hook, once the SDC has been read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,38 @@
+# TOP LEVEL FLOW
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CORES ?= 4
+TOP_WORK = $(CURDIR)/$(BUILD)/flow/motion_stats
+TOP_RESULTS = $(TOP_WORK)/results/asap7/motion_stats/base
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/motion_stats/config.mk \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) OPENROAD_ARGS="-threads $(TOP_CORES)"
+
+.PHONY: synth-motion_stats floorplan-motion_stats place-motion_stats
+
+# signoff reads the synthesized netlist as 1_synth.v
+synth-motion_stats:
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+floorplan-motion_stats: synth-motion_stats
+	$(TOP_ORFS) floorplan
+
+# The stock flow repairs setup only after the tree; the top repairs once after detailed placement as well.
+place-motion_stats: floorplan-motion_stats
+	$(TOP_ORFS) place place_repair_timing
+
+# Slow-corner timing of the placed top from estimated parasitics, and its picture for runs/
+TOP_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib views/droop_temp_sensor_slow.lib \
+	$(BUILD)/flow/sad_partition/abstract/sad_partition_slow.lib
+
+.PHONY: timing-motion_stats picture-motion_stats
+
+timing-motion_stats:
+	TOP_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TOP_VIEWS="$(TOP_VIEWS)" FLOW_LIB=flow/lib FLOW_HOME=$(FLOW_HOME) \
+	openroad -threads $(TOP_CORES) -no_init -exit -log $(TOP_WORK)/timing_place.log flow/motion_stats/timing.tcl
+
+picture-motion_stats:
+	PICTURE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt \
+	openroad -no_init -exit flow/motion_stats/picture.tcl
+	klayout -zz -r flow/motion_stats/picture.py -rd boxes=$(TOP_WORK)/picture_boxes.txt \
+	  -rd out=runs/motion_stats_place.png -rd width=1300
