@@ -19,6 +19,39 @@ module ms_east_port (
   input  logic        res_ready
 );
 
+  // TILE INPUT QUEUE
+  // The gradient unit sits at the west edge. Its records wait in a two-entry queue whose space comes
+  // from a flop, so that neither the enables nor the arbitration reach its accumulators in one cycle.
+  logic [63:0] tile_queue [2];
+  logic        tile_write;
+  logic        tile_read;
+  logic [1:0]  tile_count;
+  logic        tile_space;
+  logic        tile_head_valid;
+  logic        tile_head_pop;
+  logic [63:0] tile_head;
+
+  assign tile_space = tile_count != 2'd2;
+  assign tile_pop = tile_valid & tile_space;
+  assign tile_head_valid = tile_count != 2'd0;
+  assign tile_head = tile_queue[tile_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      tile_write <= 1'b0;
+      tile_read <= 1'b0;
+      tile_count <= 2'd0;
+    end else begin
+      if (tile_pop) tile_write <= ~tile_write;
+      if (tile_head_pop) tile_read <= ~tile_read;
+      tile_count <= tile_count + 2'(tile_pop) - 2'(tile_head_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_pop) tile_queue[tile_write] <= tile_record;
+  end
+
   // ARBITRATION
   // Sources take turns, and a record of a disabled kind is dropped as it leaves its queue.
   logic vector_send;
@@ -31,13 +64,13 @@ module ms_east_port (
   logic [63:0] in_record;
 
   assign vector_send = vector_valid & vectors_enable;
-  assign tile_send = tile_valid & tiles_enable;
+  assign tile_send = tile_head_valid & tiles_enable;
   assign pick_tile = tile_send & (~vector_send | ~last_tile);
   assign pick_vector = vector_send & ~pick_tile;
   assign in_fire = in_ready & (pick_tile | pick_vector);
-  assign in_record = pick_tile ? tile_record : vector_record;
+  assign in_record = pick_tile ? tile_head : vector_record;
   assign vector_pop = (vector_valid & ~vectors_enable) | (in_ready & pick_vector);
-  assign tile_pop = (tile_valid & ~tiles_enable) | (in_ready & pick_tile);
+  assign tile_head_pop = (tile_head_valid & ~tiles_enable) | (in_ready & pick_tile);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) last_tile <= 1'b0;

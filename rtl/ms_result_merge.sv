@@ -126,7 +126,7 @@ module ms_result_merge (
   logic [31:0] pair_low;
   logic [31:0] pair_high;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] best;                 // no-candidate flag and l1 only order the keys
+  logic [31:0] best;                 // registered winner; no-candidate flag and l1 only order the keys
   logic signed [27:0] product_dx;
   logic signed [27:0] product_dy;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -139,7 +139,6 @@ module ms_result_merge (
 
   assign take = (state == IDLE) & (held == 4'hF) & (record_count <= 3'd2);
   assign block_done = take;
-  assign best = key_min(pair_low, pair_high);
   assign best_sad = best[30:17];
   assign best_dy = {~best[10], best[9:6]};
   assign best_dx = {~best[5], best[4:0]};
@@ -197,6 +196,9 @@ module ms_result_merge (
     if (take) begin
       pair_low <= key_min(result_key(result[0], 2'd0), result_key(result[1], 2'd1));
       pair_high <= key_min(result_key(result[2], 2'd2), result_key(result[3], 2'd3));
+    end
+    if (state == PAIRS) begin
+      best <= key_min(pair_low, pair_high);
     end
     if (state == PRODUCT) begin
       product_dx <= 28'(sum_dx) * 28'(MEAN_RECIPROCAL) + 28'sd32768;

@@ -39,7 +39,9 @@ lassign [ord::get_core_area] core_left core_bottom core_right core_top
 set partitions [find_macros_of sad_partition]
 if {[llength $partitions] != 4} { error "expected four partitions, found [llength $partitions]" }
 lassign [size_of [lindex $partitions 0]] partition_width partition_height
-set channel 12.0
+# place_macro snaps each copy to the tracks, which widened a 12.0 um channel to 12.014 um, so the channels are
+# drawn 0.1 um narrower and then measured against the 12 um target.
+set channel 11.9
 set edge_gap 0.5
 set cluster_left [expr {$core_right - $edge_gap - 2 * $partition_width - $channel}]
 set cluster_bottom [expr {($core_bottom + $core_top) / 2 - $partition_height - $channel / 2}]
@@ -50,6 +52,19 @@ foreach inst $partitions column {0 1 0 1} row {0 0 1 1} {
     set x [expr {$cluster_left + $column * ($partition_width + $channel)}]
     set y [expr {$cluster_bottom + $row * ($partition_height + $channel)}]
     place_fixed $inst $x $y [pins_towards [$inst getMaster] [expr {1 - $column}] [expr {1 - $row}]]
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {first second axis} {0 1 x 2 3 x 0 2 y 1 3 y} {
+    set low [[lindex $partitions $first] getBBox]
+    set high [[lindex $partitions $second] getBBox]
+    if {$axis eq "x"} {
+        set gap [expr {([$high xMin] - [$low xMax]) / double($dbu)}]
+    } else {
+        set gap [expr {([$high yMin] - [$low yMax]) / double($dbu)}]
+    }
+    if {$gap > 12.0} { error "channel between [[lindex $partitions $first] getName] and [[lindex $partitions $second] getName] is $gap um" }
+    puts "channel [[lindex $partitions $first] getName] to [[lindex $partitions $second] getName]: $gap um"
 }
 
 # SENSOR
