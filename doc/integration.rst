@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``motion_stats`` is a hard block of about 345 x 265 um with four ``sad_partition`` copies and the droop and
+``motion_stats`` is a hard block of about 363 x 279 um with four ``sad_partition`` copies and the droop and
 temperature sensor inside. The SoC places it twice, once per ISP pipe. Each copy is complete, with a sensor
 and a VDDS bump pair of its own.
 

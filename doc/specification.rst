@@ -390,7 +390,8 @@ Floorplan
 Partition
 ^^^^^^^^^
 
-* A square at 54% starting utilization, about 88 um a side (derived below).
+* A square at 54% starting utilization, 100.6 um a side at ``C`` = 12 (the plan's 88 um assumed 22,000 cells;
+  derived below).
 * Link, stop and clock pins sit near one corner, which faces the centre of the top. In the R0 copy this is the
   north-east corner. Clock, reset, stop and the broadcast data are on the north edge (M5), and the broadcast
   control, result link and scan on the east edge (M4), at 0.384 um pitch. The first 5 um of each edge from the
@@ -405,8 +406,9 @@ Partition
 Top
 ^^^
 
-* The die is 345 x 265 um, a 1.30:1 rectangle (derived below).
-* The four partitions form a 2x2 cluster of about 188 um against the east side, with 12 um channels. The copies
+* The die is 362.7 x 278.9 um, a 1.30:1 rectangle (derived below from the measured partition).
+* The four partitions form a 2x2 cluster of about 213 um against the east side, with channels of at most 12 um
+  (drawn at 11.9 um, since track snapping adds a few nanometres). The copies
   are mirrored (R0 at the south-west, MY at the south-east, MX at the north-west, R180 at the north-east), and all
   four pin corners face the channel crossing.
 * The sensor sits at the channel crossing, about 2 um from each of the four partitions, with its pins facing
@@ -477,7 +479,8 @@ A group reads ``C+7`` pixels of one reference row, from a start that is a multip
 anywhere in a word otherwise. The worst cases are 7 + 22 = 29 pixels (``C`` = 15) and 4 + 27 = 31 pixels
 (``C`` = 20), so a segment always fits four band words, one per bank. Stepping by 19 at ``C`` = 19 would need
 7 + 26 = 33 pixels, five words, which is why the step stops at 16. The bench reports ``FIGURE cycles_per_block``
-and ``FIGURE column_groups``. At ``C`` = 16 a frame takes 1,888 x 256 = 483,328 cycles (430 us).
+and ``FIGURE column_groups``. At ``C`` = 12 a frame takes 1,888 x 384 = 724,992 cycles (644 us), which still
+allows over 1,500 frames a second.
 
 Band
 ^^^^
@@ -586,17 +589,22 @@ that.
 Partition area
 ^^^^^^^^^^^^^^
 
-22,000 cells with scan and the second block register come to about 3,100 um2. The four banks add 4 x 281 um2
-(8.36 x 33.6 um), 4,224 um2 in all. At 54% this needs 7,822 um2, a square of 88.4 um.
+The plan's 22,000 cells with scan and the second block register come to about 3,100 um2. The four banks add
+4 x 281 um2 (8.36 x 33.6 um), 4,224 um2 in all. At 54% this needs 7,822 um2, a square of 88.4 um.
+
+The first synthesis at ``C`` = 12 gave 29,033 cells. With scan flops swapped in, the flow's 54% of the cell and
+bank area gives a square of 100.6 um, which is the outline we use until RTL freeze fixes it.
 
 Die size
 ^^^^^^^^
 
-* Height: a column of three upright ring macros is 252 um, and halos and rows bring it to 265 um.
-* Width: the cluster is 88 + 12 + 88 = 188 um. West of it come the two ring columns and their logic channel
-  (33.25 + 30 + 33.25 = 96.5 um), about 20 um for the scheduler and merge, and about 40 um for the west strip.
-  The width comes to 345 um.
-* 345 / 265 = 1.30. The macros and partitions cover 47,800 um2 of the 91,400 um2 die, including the top's cells.
+* Width: the cluster is 2w + 12 um for a partition of side w. West of it come the west strip with the row
+  buffers (28 um and 8.4 um), the two ring columns and their logic channel (33.25 + 30 + 33.25 um), about
+  14.5 um between the ring and the cluster and 1.1 um of edge margin, 133.9 + 14.5 + 2w + 12 + 1.1 um in all.
+  With w = 88.4 um this is the plan's 345 um; with the measured w = 100.6 um it is 362.7 um.
+* Height: the width over 1.3, 278.9 um. A column of three upright ring macros is 252 um, which leaves room for
+  the halos and rows, and the cluster keeps about 33 um free to its north and south.
+* The die is fixed with the partition outline at RTL freeze.
 
 The first plan (290 x 223 um) left a west part 106 um wide, where three stacked ring macros need 252 um of height
 and three columns of them leave 6 um for everything else. The two-column layout above replaces it.
