@@ -4,3 +4,12 @@ place_resized,sad_partition,1,dfe316b,-1.34,-1.34,22.29,,,6089.9,37452,slow corn
 place,sad_partition,2,dfe316b,82.16,0,21.95,,,6091.6,37465,slow corner ideal clock after detail placement; SLVT 27.1%; worst path bcast_valid to u_link slot register
 synth,sad_partition,sizing-c16,8af5297,,,,,,,34920,C=16 first synthesis at the final RTL; 2277 buffers and ties; 3953 flops
 synth,sad_partition,sizing-c12,8af5297,,,,,,,29033,C=12 chosen by the sizing finding; 2000 buffers and ties; 3489 flops
+synth,motion_stats,1,dfe316b,,,,,,,30106,28115 without 1983 buffers and 8 ties; 3737 flops; gradient 10962 cells; same netlist at 13de343
+place_dp,motion_stats,1,13de343,-57.5,-525.9,17.1,,,3936.6,30832,slow corner ideal clocks estimated parasitics; hclk +722.3; 18 failing (u_merge sums); partition abstract C=16 108.2 um; die 378x291.6; placer congestion 1.16; hold read at SS with ideal clocks
+place_repair,motion_stats,1,13de343,0.2,0,17.1,,,3948.6,30948,after place_repair_timing: 7 up 10 VT 116 hold buffers; SLVT 19.0%; util 61% with macros; hold read at SS with ideal clocks
+place_dp,motion_stats,2,e7c1e89,-130.7,-13996.1,28.6,,,3922.1,30682,same cell counts; partition abstract C=12 100.6 um; worst u_core_status/u_config/word[0] via u_east to u_gradient/accumulator; 229 failing; hold read at SS with ideal clocks
+place_repair,motion_stats,2,e7c1e89,-1.1,-2.1,28.6,,,3935.5,30812,after place_repair_timing: 10 up 15 VT 130 hold buffers; 5 failing in u_gradient; SLVT 19.1%; util 55% with macros; hold read at SS with ideal clocks
+place_dp,motion_stats,3,e7c1e89,-139.9,-16491.2,18.1,,,3928.6,30743,die 362.7x278.9 from the C=12 partition (100.6 um); worst u_core_status/u_config/word[0] via u_east to u_gradient/accumulator; 249 failing; placer congestion 1.14; hold read at SS with ideal clocks
+place_repair,motion_stats,3,e7c1e89,-1.8,-1.8,18.1,,,3940.0,30853,after place_repair_timing: 8 up 9 VT 110 hold buffers; 1 failing u_gradient/s1_gx[0][4]; SLVT 19.0%; util 60% with macros; hold read at SS with ideal clocks
+place_dp,motion_stats,4,66e2b78,-55.1,-40055.1,,,,,,tile queue and registered merge winner; channels 11.918/11.87 um
+place_repair,motion_stats,4,66e2b78,-0.4,-0.7,24.3,,,,30931,2 failing u_gradient/s1_gx from row store read data; SLVT 19.5%; util 60% with macros; hold read at SS with ideal clocks
