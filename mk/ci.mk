@@ -23,9 +23,21 @@ ci-model:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory model-check
 
+# The top's synthesis reads the partition's Liberty. A clean checkout has no routed partition, so CI writes its
+# views from the globally placed database; the top's netlist does not depend on them, since the partition is a
+# black box to synthesis.
+CI_ABSTRACT = $(BUILD)/flow/sad_partition/abstract
+
 ci-early:
 	signoff run signoff/sad_partition.toml -j $(THREADS) --out $(BUILD)/signoff/early_sad_partition \
 	  --early $(BUILD)/flow/sad_partition/results/asap7/sad_partition/base/3_3_place_gp.odb
+	if [ ! -f $(CI_ABSTRACT)/sad_partition_slow.lib ]; then \
+	  mkdir -p $(CI_ABSTRACT); \
+	  for corner in slow fast typical; do \
+	    VIEW_DATABASE=$(SAD_RESULTS)/3_3_place_gp.odb VIEW_CORNER=$$corner VIEW_DIR=$(CI_ABSTRACT) \
+	    $(SAD_SESSION) -log $(CI_ABSTRACT)/$$corner.log flow/sad_partition/abstract.tcl || exit 1; \
+	  done; \
+	fi
 	$(MAKE) --no-print-directory synth-motion_stats
 	signoff run signoff/motion_stats.toml -j $(THREADS) --out $(BUILD)/signoff/early_motion_stats \
 	  --early $(BUILD)/flow/motion_stats/results/asap7/motion_stats/base/1_synth.v
