@@ -1,6 +1,7 @@
 # IMPLEMENTATION FLOW
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 6
+# Six threads, fixed, so that runs repeat
+FLOW_CORES := 6
 SAD_WORK = $(CURDIR)/$(BUILD)/flow/sad_partition
 SAD_RESULTS = $(SAD_WORK)/results/asap7/sad_partition/base
 SAD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sad_partition/config.mk \
@@ -8,8 +9,8 @@ SAD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 SAD_SESSION = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SAD_RESULTS=$(SAD_RESULTS) \
 	openroad -threads $(FLOW_CORES) -exit
 
-.PHONY: synth-sad_partition floorplan-sad_partition place-sad_partition abstract-sad_partition \
-	ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth-sad_partition floorplan-sad_partition place-sad_partition route-sad_partition gds-sad_partition \
+	abstract-sad_partition vt-share-sad_partition vt-share-sad_partition-bad ci-flow check-floorplan check-floorplan-bad
 
 # signoff reads the synthesized netlist as 1_synth.v
 synth-sad_partition:
@@ -22,12 +23,32 @@ floorplan-sad_partition: synth-sad_partition
 place-sad_partition: floorplan-sad_partition
 	$(SAD_ORFS) place
 
-abstract-sad_partition: place-sad_partition
+route-sad_partition: place-sad_partition
+	$(SAD_ORFS) cts
+	$(SAD_ORFS) route
+
+gds-sad_partition: route-sad_partition
+	$(SAD_ORFS) finish
+
+abstract-sad_partition: gds-sad_partition
 	mkdir -p $(SAD_WORK)/abstract
 	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(SAD_WORK)/abstract \
 	  $(SAD_SESSION) -log $(SAD_WORK)/abstract/$$corner.log flow/sad_partition/abstract.tcl || exit 1; \
 	done
+
+# VT SHARE
+VT_DATABASE ?= $(SAD_RESULTS)/6_final.odb
+
+vt-share-sad_partition:
+	VT_DATABASE=$(VT_DATABASE) openroad -exit -no_init -log $(SAD_WORK)/vt_share.log scripts/vt_share.tcl
+
+# The same check on the globally placed database, before any Vt recovery, which must fail.
+vt-share-sad_partition-bad:
+	if VT_DATABASE=$(SAD_RESULTS)/3_3_place_gp.odb \
+	  openroad -exit -no_init -log $(SAD_WORK)/vt_share_bad.log scripts/vt_share.tcl; then \
+	  echo "vt-share-sad_partition-bad: the synthesized Vt mix passed"; exit 1; fi
+	@echo "vt-share-sad_partition-bad: the synthesized Vt mix was caught"
 
 # CI
 # Through global placement, then the checks that fail the landing: unconstrained endpoints, constraints that match

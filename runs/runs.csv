@@ -13,3 +13,9 @@ place_dp,motion_stats,3,e7c1e89,-139.9,-16491.2,18.1,,,3928.6,30743,die 362.7x27
 place_repair,motion_stats,3,e7c1e89,-1.8,-1.8,18.1,,,3940.0,30853,after place_repair_timing: 8 up 9 VT 110 hold buffers; 1 failing u_gradient/s1_gx[0][4]; SLVT 19.0%; util 60% with macros; hold read at SS with ideal clocks
 place_dp,motion_stats,4,66e2b78,-55.1,-40055.1,,,,,,tile queue and registered merge winner; channels 11.918/11.87 um
 place_repair,motion_stats,4,66e2b78,-0.4,-0.7,24.3,,,,30931,2 failing u_gradient/s1_gx from row store read data; SLVT 19.5%; util 60% with macros; hold read at SS with ideal clocks
+place,sad_partition,3,bf4caea,69.07,0,14.96,,,4094.1,31895,C=12 die 100.565 um; worst of slow and fast with ideal clock; SLVT 1.8% after recovery at resize (30.2% before)
+cts,sad_partition,1,bf4caea,18.88,0,15.00,,,,,stock tree: free branch 53 ps behind the gated one; 1890 hold buffers mostly on scan inputs; SLVT 0.4%
+grt,sad_partition,1,bf4caea,3.54,0,15.00,0,,,,worst rst_n into the array; 124 hold buffers; not routed further
+cts,sad_partition,2,0c9baa6,20.91,0,15.00,,,4238.1,32353,two delay buffers taken off each late chain; 1578 hold buffers; SLVT 0.5%
+grt,sad_partition,2,0c9baa6,14.30,0,15.00,0,,4360.9,34067,slow setup 14.30 and fast hold 15.00 on global-route parasitics; 142 hold buffers; usage 21%
+final,sad_partition,2,0c9baa6,42.69,0,2.81,0,0,4360.9,34067,sign-off func SS setup and FF hold; router 0 violations; SLVT 0.5%; scan_en unbuffered (69 ns slew); SIGNOFF OPEN

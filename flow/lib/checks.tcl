@@ -1,11 +1,12 @@
 # SESSION
-# Liberty of one corner (slow, fast or typical) for the three Vt flavours, and the given macro views.
+# Liberty of one corner (slow, fast or typical) for the three Vt flavours, and the given macro views. The kit has
+# two FF releases of the SIMPLE cells, and only the older one, which the flow reads, is taken.
 proc read_corner_libraries {corner macro_libs} {
     set code [dict get {slow SS fast FF typical TT} $corner]
     set dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     foreach group {AO INVBUF OA SIMPLE SEQ} {
         foreach vt {LVT RVT SLVT} {
-            foreach file [glob $dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*] { read_liberty $file }
+            read_liberty [lindex [lsort [glob $dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*]] 0]
         }
     }
     foreach file $macro_libs { read_liberty $file }

@@ -20,7 +20,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # LIBRARIES AND CORNERS
-# LVT comes first, so flops and clock buffers are LVT; SLVT is left to the mapper and the resizer.
+# LVT comes first, so flops and clock buffers are LVT. ABC still takes SLVT wherever it is fastest, and the hooks
+# after placement, tree and global route swap it back to LVT where slack allows (flow/lib/vt.tcl).
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -52,6 +53,7 @@ export MACRO_ROWS_HALO_Y = 2
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/resize.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -61,3 +63,8 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+
+# FINISHING
+# The kit's fakeregfile has no layout, so the merge must allow an empty cell for it.
+export GDS_ALLOW_EMPTY = fake.*
