@@ -14,10 +14,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # MODE
-# Scan shift is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
-# Test mode is off in functional mode.
-set_case_analysis 0 [get_ports scan_mode]
+# Scan shift and test mode are off in functional mode. The flow sets FLOW_SCAN_FREE and leaves both free, because
+# repair treats a port under case analysis as a constant and would leave the scan enable net of 3,500 pins
+# unbuffered; sign-off reads this file without it, and times shift in its own mode.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # DRIVERS AND LOADS
 # Views for the top are written without drivers, because write_timing_model folds the driving cell into every arc.

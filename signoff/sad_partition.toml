@@ -57,3 +57,15 @@ input_ns = [0.02, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The partition's own unit bench drives it alone, with link gaps, result stalls, clock stops and a core reset
+# while stopped, at the edges of the frame.
+[[extra_bench]]
+top = "sad_partition_unit_tb"
+files = ["tests/unit/sad_partition_unit_tb.sv"]
+plusargs = ["+partition=0", "+partition=3 +first_row=8"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition keeps the test-mode port of the scan interface, but has no sensor input or other logic that test mode must hold"

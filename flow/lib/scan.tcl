@@ -112,11 +112,22 @@ proc stitch_scan_chains {flops scan_ins scan_outs {follow {}} {band 5.4}} {
     }
 }
 
-# Moves a scan output from its tie cell onto the last flop of its chain.
+# Moves a scan output from its tie cell onto the last flop of its chain, through a port buffer placed at the
+# pin, since the flow's own port buffering ran before the chains existed.
 proc connect_scan_out {port net} {
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_port_buffer]
+    set buffered [odb::dbNet_create $block ${name}_port_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+
     set old [$port getNet]
     $port disconnect
-    $port connect $net
+    $port connect $buffered
     if {$old eq "NULL"} return
     foreach iterm [$old getITerms] {
         set inst [$iterm getInst]

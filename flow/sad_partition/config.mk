@@ -13,6 +13,7 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/ms_pkg.sv \
                        $(PROJECT_DIR)/rtl/ms_sync.sv \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/sad_*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/sad_partition_func.sdc
+export FLOW_SCAN_FREE = 1
 export PARTITION_SDC = $(SDC_FILE)
 
 # MACROS
