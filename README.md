@@ -1,0 +1,96 @@
+# Motion and sharpness statistics engine
+
+This repository holds one block of a phone ISP: the engine that turns decimated luma (240 x 135 pixels a frame) into
+a motion vector for every 8x8 block, the mean vector of each block row with its capture timestamp for gyro fusion,
+and the gradient energy of each tile of an 8x8 grid. It keeps the previous frame in a ring of five SRAMs and
+searches it in full (64 x 32 offsets) for each block. The top level `motion_stats` holds the ports, the frame
+store, the gradient unit, the scheduler, the result merge, the AHB-Lite registers and the droop and temperature
+sensor; four copies of the hardened partition `sad_partition` do the search. The kit is ASAP7, the core clock
+1.125 GHz (888.9 ps) and the AHB clock 400 MHz.
+
+![Placed top level](runs/motion_stats_place.png)
+
+The picture is the top after placement (`motion_stats` place run 4, with the 100.6 um partition):
+the ring in two upright columns, the row buffers at the west pins, the four partitions in a mirrored 2x2 cluster
+and the sensor at the channel crossing, under the M8 and M9 mesh.
+
+## Status
+
+The design is **not signed off**. The RTL, the reference model, the testbench and the band protocol model are
+complete. The partition is routed to GDS and its whole `signoff` run is OPEN (every check passes or is listed in
+`signoff/pending`); the top is placed at full size, with its clock tree, routing and GDS still to come. RTL freeze
+has not been declared.
+
+Figures come from the runs named in the right-hand column (records in `runs/`, rows in `runs/runs.csv`). The
+repository state they describe is commit a1b1eb7, except the partition's layout figures, which come from its first
+routed run (flow of commit d3491ed, before scan was freed in the flow).
+
+| target (from the requirements) | measured | run |
+|---|---|---|
+| 64 cycles per column group | 384 cycles per block, 6 groups at `SAD_COLUMNS` = 12 | bench workload, `signoff --only bench` |
+| `SAD_COLUMNS` set by the first synthesis | 34,920 cells at 16, 29,033 at 12, so C = 12 | runs/partition_sizing.rst |
+| partition cells (22,000 planned, limit 44,000) | 29,029 logic cells at synthesis | partition signoff run |
+| top cells (14,000 planned, limit 28,000) | 28,115 at synthesis | runs/motion_stats_place_1.rst |
+| bench on RTL, nine runs | all pass, 14 s of simulation | `make sim`, CI |
+| mutants, top (26 of 30, 14 of 20) | 27 of 30, 16 of 20 | CI dry run at b38579e |
+| mutants, partition | 29 of 30, 19 of 20 with its unit bench | `signoff --only mutants` at a1b1eb7 |
+| coverage, partition (90% lines and branches) | 96.8% lines, 93.8% branches | partition signoff run |
+| band protocol model | no error, 281,162 states | `make model` |
+| partition setup and hold, extracted, every mode and corner | +42.7 ps setup at SS, +2.8 ps hold at FF | partition signoff run |
+| top setup at placement (within about 5%) | -0.4 ps after repair, -55.1 ps before | runs/motion_stats_place_2.rst |
+| SLVT at most 28% | partition 0.5%, top 19.5% (placed) | runs/sad_partition_route_1.rst, check-targets |
+| partition square at 54% | 100.6 um square, 54.3% at start | partition signoff run, check-targets |
+| top about 1.3:1 | 362.7 x 278.9 um | runs/motion_stats_place_2.rst |
+| channels at most 12 um | 11.918 and 11.87 um | runs/motion_stats_place_2.rst |
+| sensor within 20 um of each partition, 4 um halo, M1-M5 blockage | 2.2 um, halo and blockage present | check-targets (place run 3) |
+| static IR drop, 1% per partition | 0.80% | partition signoff run |
+| static IR drop, 2% top (VDD, VDDS) | not measured yet | |
+| DRC and LVS, partition | pass | partition signoff run |
+| DRC and LVS, top and flat assembly | not run yet | |
+| flat timing across both levels | not run yet | |
+
+Open items with their figures are in `signoff/pending`: the partition's scan enable net was unbuffered in the
+routed run (69 ns slew) and its scan outputs had no port buffers, both fixed in the flow and awaiting the next
+routed run; 216 partition registers that signoff's RTL comparison does not match by name; and no recorded row in
+`runs/signoff.csv` yet. Known weaknesses: the top's cell count is twice the estimate (the gradient unit works on
+eight pixels a cycle and alone holds 11,000 cells); the top still holds `scan_en` by case analysis in its flow; the
+two remaining top setup endpoints take the row buffers' read data straight into the gradient unit; fast-corner
+hold inside the partition is +2.8 ps, thin for flat timing.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `ms_pkg.sv` holds the sizes |
+| `models/` | simulation models of the SRAM macros, the clock gate cell and the sensor |
+| `views/` | the sensor's LEF and Liberty (slow, typical, fast) |
+| `tb/` | the self-checking top-level testbench |
+| `tests/` | generated cases (`tests/cases/`, by `model/ms_model.py`), the partition unit bench, own checks |
+| `model/` | the bit-exact reference model and the Murphi model of the band protocol |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | the Tcl flow library and each level's setup, floorplan, grid, scan and clock scripts (ORFS) |
+| `signoff/`, `designs/` | the `signoff` configurations (limits are the specification's) and design descriptions |
+| `doc/` | specification, interface, design review, integration notes, band protocol and reference model notes |
+| `runs/` | the run table `runs.csv`, run records and pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF PASS is signed off),
+OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (slang front end), Verilator 5, Icarus Verilog,
+Python 3 with NumPy, and `rumur` (Debian package) for `make model`. `build/` is where everything is built; it may be
+a link to a cache folder.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make test` | the CI checks: lock, design, bench and mutants, model tests, the partition flow through global placement with its checks, the early `signoff` runs of both levels, the floorplan check |
+| `make sim` | all bench runs with Verilator; `make sim-c13 sim-c16 sim-c20` run the workload at other sizes |
+| `make unit-sim` | the partition unit bench at C = 12, 13, 16 and 20 |
+| `make alarm-stop` | the four-cycle alarm stop and release on the array clocks |
+| `make model`, `make model-bad` | the band protocol model, and the three broken protocols it must reject |
+| `make cases`, `make model-check` | regenerate the cases, or check the committed ones against the model |
+| `make place-sad_partition`, `make place-motion_stats` | each level through placement |
+| `make abstract-sad_partition` | the partition's LEF and Liberty for the top |
+
+The CI entry point is `.ci/run`, which calls `make test`.
