@@ -120,6 +120,17 @@ foreach chain {0 1} {
         incr length
         set net [[$next findITerm QN] getNet]
     }
+    # The port buffer and any buffers that repair adds stand between the last flop and the port.
+    for {set hops 0} {$hops < 8 && [llength [$net getBTerms]] == 0} {incr hops} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} break
+        set net [[$buffer findITerm Y] getNet]
+    }
     set ends [lmap bterm [$net getBTerms] { $bterm getName }]
     if {"scan_out\[$chain\]" ni $ends} { check_fail "chain $chain does not reach scan_out\[$chain\]" }
     if {$last ne "" && [regexp {meta(\W|$)} [$last getName]]} {
