@@ -343,8 +343,16 @@ therefore also keeps the array clocks running during shift. There are 11 chains 
 * chains 8 and 9 are the top's ``clk`` domain;
 * chain 10 is the ``hclk`` domain.
 
-``scan_mode`` is high for the whole of a scan test and low in functional mode. The RTL ties ``scan_out`` to 0
-except where it connects the partitions, and scan insertion stitches the chains.
+``scan_mode`` is high for the whole of a scan test and low in functional mode. At the top it holds the sensor's
+``alarm`` and ``temp_valid`` at 0, since the sensor is a black box that a tester cannot control; the partition has
+no such input and leaves the port unread. The RTL ties ``scan_out`` to 0 except where it connects the partitions.
+
+Scan insertion is the project's own script. It swaps every flop for an SDFH scan flop after synthesis and stitches
+the chains by location after global placement, with a port buffer on each ``scan_out``. SDFH has only an inverted
+output, so each chain inverts once per flop. No chain ends on a synchronizer's first stage. The only clock gate in
+the design is the array gate of each partition, which the alarm stop needs; we did not let synthesis add clock
+gates to enable registers. The flow leaves ``scan_en`` free during repair (the functional SDC holds it at 0 only
+for sign-off), so that the scan enable net is buffered like any other.
 
 Clock-domain crossings
 ----------------------
