@@ -351,8 +351,8 @@ Scan insertion is the project's own script. It swaps every flop for an SDFH scan
 the chains by location after global placement, with a port buffer on each ``scan_out``. SDFH has only an inverted
 output, so each chain inverts once per flop. No chain ends on a synchronizer's first stage. The only clock gate in
 the design is the array gate of each partition, which the alarm stop needs; we did not let synthesis add clock
-gates to enable registers. The flow leaves ``scan_en`` free during repair (the functional SDC holds it at 0 only
-for sign-off), so that the scan enable net is buffered like any other.
+gates to enable registers. The partition's flow leaves ``scan_en`` free during repair (the functional SDC holds it at
+0 only for sign-off), so that the scan enable net is buffered like any other. The top's flow does not do so yet.
 
 Clock-domain crossings
 ----------------------
