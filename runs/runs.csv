@@ -19,3 +19,4 @@ grt,sad_partition,1,bf4caea,3.54,0,15.00,0,,,,worst rst_n into the array; 124 ho
 cts,sad_partition,2,0c9baa6,20.91,0,15.00,,,4238.1,32353,two delay buffers taken off each late chain; 1578 hold buffers; SLVT 0.5%
 grt,sad_partition,2,0c9baa6,14.30,0,15.00,0,,4360.9,34067,slow setup 14.30 and fast hold 15.00 on global-route parasitics; 142 hold buffers; usage 21%
 final,sad_partition,2,0c9baa6,42.69,0,2.81,0,0,4360.9,34067,sign-off func SS setup and FF hold; router 0 violations; SLVT 0.5%; scan_en unbuffered (69 ns slew); SIGNOFF OPEN
+final,sad_partition,3,a1b1eb7,39.77,0,8.98,0,0,4304.8,32222,scan_en buffered and scan_out port buffers; SLVT 0.7%; IR 0.70%; signoff OPEN on rtl:registers only
