@@ -17,45 +17,45 @@ and the sensor at the channel crossing, under the M8 and M9 mesh.
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the testbench and the band protocol model are
-complete. The partition is routed to GDS and its whole `signoff` run is OPEN (every check passes or is listed in
-`signoff/pending`); the top is placed at full size, with its clock tree, routing and GDS still to come. RTL freeze
+complete. The partition is routed to GDS and its whole `signoff` run passes every check but one, which is listed in
+`signoff/pending`; the top is placed at full size, with its clock tree, routing and GDS still to come. RTL freeze
 has not been declared.
 
 Figures come from the runs named in the right-hand column (records in `runs/`, rows in `runs/runs.csv`). The
-repository state they describe is commit a1b1eb7, except the partition's layout figures, which come from its first
-routed run (flow of commit d3491ed, before scan was freed in the flow).
+repository state they describe is commit a1b1eb7 (code and flow), with records added up to this commit. The
+partition's layout figures come from its second routed run (`runs/sad_partition_route_2.rst`).
 
 | target (from the requirements) | measured | run |
 |---|---|---|
 | 64 cycles per column group | 384 cycles per block, 6 groups at `SAD_COLUMNS` = 12 | bench workload, `signoff --only bench` |
 | `SAD_COLUMNS` set by the first synthesis | 34,920 cells at 16, 29,033 at 12, so C = 12 | runs/partition_sizing.rst |
-| partition cells (22,000 planned, limit 44,000) | 29,029 logic cells at synthesis | partition signoff run |
+| partition cells (22,000 planned, limit 44,000) | 29,029 logic cells at synthesis | partition signoff run 2 |
 | top cells (14,000 planned, limit 28,000) | 28,115 at synthesis | runs/motion_stats_place_1.rst |
 | bench on RTL, nine runs | all pass, 14 s of simulation | `make sim`, CI |
 | mutants, top (26 of 30, 14 of 20) | 27 of 30, 16 of 20 | CI dry run at b38579e |
-| mutants, partition | 29 of 30, 19 of 20 with its unit bench | `signoff --only mutants` at a1b1eb7 |
-| coverage, partition (90% lines and branches) | 96.8% lines, 93.8% branches | partition signoff run |
+| mutants, partition | 29 of 30, 19 of 20 with its unit bench | partition signoff run 2 |
+| coverage, partition (90% lines and branches) | 97.8% lines, 97.5% branches | partition signoff run 2 |
 | band protocol model | no error, 281,162 states | `make model` |
-| partition setup and hold, extracted, every mode and corner | +42.7 ps setup at SS, +2.8 ps hold at FF | partition signoff run |
+| partition setup and hold, extracted, every mode and corner | +39.8 ps setup at SS, +9.0 ps hold at FF | partition signoff run 2 |
 | top setup at placement (within about 5%) | -0.4 ps after repair, -55.1 ps before | runs/motion_stats_place_2.rst |
-| SLVT at most 28% | partition 0.5%, top 19.5% (placed) | runs/sad_partition_route_1.rst, check-targets |
-| partition square at 54% | 100.6 um square, 54.3% at start | partition signoff run, check-targets |
+| SLVT at most 28% | partition 0.7% (routed), top 19.5% (placed) | runs/sad_partition_route_2.rst, runs/motion_stats_place_2.rst |
+| partition square at 54% | 100.6 um square, 54.3% at start | partition signoff run 2, check-targets |
 | top about 1.3:1 | 362.7 x 278.9 um | runs/motion_stats_place_2.rst |
 | channels at most 12 um | 11.918 and 11.87 um | runs/motion_stats_place_2.rst |
 | sensor within 20 um of each partition, 4 um halo, M1-M5 blockage | 2.2 um, halo and blockage present | check-targets (place run 3) |
-| static IR drop, 1% per partition | 0.80% | partition signoff run |
+| static IR drop, 1% per partition | 0.70% | partition signoff run 2 |
 | static IR drop, 2% top (VDD, VDDS) | not measured yet | |
-| DRC and LVS, partition | pass | partition signoff run |
+| DRC and LVS, partition | pass | partition signoff run 2 |
 | DRC and LVS, top and flat assembly | not run yet | |
 | flat timing across both levels | not run yet | |
 
-Open items with their figures are in `signoff/pending`: the partition's scan enable net was unbuffered in the
-routed run (69 ns slew) and its scan outputs had no port buffers, both fixed in the flow and awaiting the next
-routed run; 216 partition registers that signoff's RTL comparison does not match by name; and no recorded row in
-`runs/signoff.csv` yet. Known weaknesses: the top's cell count is twice the estimate (the gradient unit works on
+The open item in `signoff/pending` is the partition's `rtl` comparison: 216 of 3,510 registers' next states do
+not match the RTL by name (synthesis appears to name the first adder stage's registers after a wire they drive;
+`equiv` between the netlists passes). The top has not had a whole `signoff` run, since it has no clock tree,
+routing or GDS yet. Known weaknesses: the top's cell count is twice the estimate (the gradient unit works on
 eight pixels a cycle and alone holds 11,000 cells); the top still holds `scan_en` by case analysis in its flow; the
 two remaining top setup endpoints take the row buffers' read data straight into the gradient unit; fast-corner
-hold inside the partition is +2.8 ps, thin for flat timing.
+hold inside the partition is +9.0 ps, which flat timing must confirm.
 
 ## Layout of the repository
 
