@@ -50,8 +50,8 @@ partition's layout figures come from its second routed run (`runs/sad_partition_
 | flat timing across both levels | not run yet | |
 
 The open item in `signoff/pending` is the partition's `rtl` comparison: 216 of 3,510 registers' next states do
-not match the RTL by name (synthesis appears to name the first adder stage's registers after a wire they drive;
-`equiv` between the netlists passes). The top has not had a whole `signoff` run, since it has no clock tree,
+not match the RTL by name (they are the unpacked register arrays of `sad_column`, which the RTL reader and
+synthesis name apart; `equiv` between the netlists passes). The top has not had a whole `signoff` run, since it has no clock tree,
 routing or GDS yet. Known weaknesses: the top's cell count is twice the estimate (the gradient unit works on
 eight pixels a cycle and alone holds 11,000 cells); the top still holds `scan_en` by case analysis in its flow; the
 two remaining top setup endpoints take the row buffers' read data straight into the gradient unit; fast-corner
