@@ -62,3 +62,8 @@ max = 64
 figure = "bench_column_groups"
 min = 4
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 101000
+max = 101300
