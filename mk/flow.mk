@@ -37,6 +37,18 @@ abstract-sad_partition: gds-sad_partition
 	  $(SAD_SESSION) -log $(SAD_WORK)/abstract/$$corner.log flow/sad_partition/abstract.tcl || exit 1; \
 	done
 
+# PICTURE
+# The routed partition by unit, with its banks, pins and sensor corner, for runs/
+SAD_PICTURE_DATABASE ?= 6_final.odb
+SAD_PICTURE_FILE ?= runs/sad_partition_route.png
+
+.PHONY: picture-sad_partition
+picture-sad_partition:
+	PICTURE_ODB=$(SAD_RESULTS)/$(SAD_PICTURE_DATABASE) PICTURE_BOXES=$(SAD_WORK)/picture_boxes.txt \
+	openroad -threads 1 -no_init -exit flow/sad_partition/picture.tcl
+	klayout -zz -r flow/sad_partition/picture.py -rd boxes=$(SAD_WORK)/picture_boxes.txt \
+	  -rd out=$(SAD_PICTURE_FILE) -rd width=1000
+
 # VT SHARE
 VT_DATABASE ?= $(SAD_RESULTS)/6_final.odb
 

@@ -72,3 +72,7 @@ Open after this run: hold at FF is +3.6 ps, below the 4 to 6 ps by which flat ti
 hold worse than the block alone, so flat timing decides whether the partition needs a hold ECO. The mean clock
 arrival at the port registers from the clock pin is 345 ps at SS (``make check-targets``), which the top's tree
 uses as ``PARTITION_INSERTION``.
+
+The picture ``runs/sad_partition_route.png`` is drawn from this run's routed database (``6_final.odb`` of run 4 in
+the run table, commit 3a96f22) by ``make picture-sad_partition``. It leaves out the wires and shows the cells
+coloured by unit, the four banks, the pins at the north-east corner and the sensor's halo blockage.
