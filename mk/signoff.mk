@@ -11,6 +11,18 @@ SIGNOFF_STEPS := abstract-sad_partition signoff-run-sad_partition gds-motion_sta
 signoff-run-sad_partition signoff-run-motion_stats: signoff-run-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
+# The top's levels check wants the partition's run newer than every file that the partition's configuration reads,
+# the top's RTL and bench among them, so the top's run first runs the partition's again when one of them changed.
+SAD_RESULTS_FILES := $(addprefix $(BUILD)/flow/sad_partition/results/asap7/sad_partition/base/,1_synth.v 6_final.odb 6_final.gds)
+SAD_SIGNOFF_INPUTS := $(shell find rtl tb tests models model views -type f 2>/dev/null) doc/specification.rst \
+	designs/sad_partition.json $(wildcard signoff/sad_partition.* constraints/sad_partition_*) $(SAD_RESULTS_FILES)
+SAD_SIGNOFF_REPORT := $(BUILD)/signoff/sad_partition/report.json
+
+$(SAD_SIGNOFF_REPORT): $(SAD_SIGNOFF_INPUTS)
+	signoff run signoff/sad_partition.toml -j $(THREADS)
+
+signoff-run-motion_stats: $(SAD_SIGNOFF_REPORT)
+
 # A sign-off run that ends in SIGNOFF OPEN exits 0 but is not signed off, so it is tallied as open. PARTIAL, or a
 # log without a verdict line, counts as failed.
 signoff:
