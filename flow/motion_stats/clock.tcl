@@ -144,20 +144,49 @@ foreach leaf $leaves {
 puts "clock: $moved stray registers moved"
 
 # SRAM AND SENSOR CLOCK PINS
-# Each SRAM and sensor clock pin joins the nearest leaf of the register tree that comes from its own clock port.
+# Each clock pin of a row buffer takes 25 fF. Hung on a register leaf, one row buffer's pair took a BUFx24 leaf to
+# 61 fF, and the far registers of that leaf to 63.8 ps of clock slew at TT. Every macro gets a leaf buffer of its
+# own, of the same cell as the nearest register leaf of its clock port and fed from that leaf's input, so that it
+# is clocked with the registers around it.
+set macro_pins {}
 foreach entry $::sram_clock_pins {
     lassign $entry name pin old_net
-    set iterm [[$block findInst $name] findITerm $pin]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set port [clock_port_of [$block findNet $old_net]]
-    lassign [nearest_leaf $leaves $port $pin_x $pin_y] best best_distance
-    if {$best eq ""} { error "no $port register leaf for $name/$pin" }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its buffer" $name $pin [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    dict lappend macro_pins $name [list $pin $old_net]
 }
+set macro_leaf 0
+dict for {name pins} $macro_pins {
+    set inst [$block findInst $name]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $pins {
+        set box [[$inst findITerm [lindex $entry 0]] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+    set port [clock_port_of [$block findNet [lindex $pins 0 1]]]
+    lassign [nearest_leaf $leaves $port $pin_x $pin_y] best best_distance
+    if {$best eq ""} { error "no $port register leaf for $name" }
+    set leaf_driver ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clock_macro_$macro_leaf]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set macro_net [odb::dbNet_create $block clock_macro_net_$macro_leaf]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    foreach entry $pins {
+        [$inst findITerm [lindex $entry 0]] connect $macro_net
+    }
+    puts [format "clock: %s on clock_macro_%d beside %s, %.1f um from it" $name $macro_leaf [$leaf_driver getName] \
+        [expr {$best_distance / double($dbu)}]]
+    incr macro_leaf
+}
+global_connect
 
 # PARTITION BALANCE
 # The tree builder sets the partitions' clock pins early by the insertion delay that it reads from one corner's

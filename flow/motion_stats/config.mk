@@ -66,8 +66,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
 # Routed wires came out longer than the global router's estimate: 47 pins ended over the 320 ps slew limit and one
 # sensor output over its 15 fF, after the last repair. Every repair_design call keeps 20% clear of both limits.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 30
+export PRE_RESIZE_TCL = $(BLOCK_DIR)/fanout.tcl
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
@@ -87,5 +88,9 @@ export PARTITION_INSERTION = 345
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# Global route repairs with the same fanout limit as placement. It keeps no setup margin: from global to detailed
+# route in run 9, only paths from the ring's read select lost slack (up to 90 ps), every other endpoint that lost
+# any (16 of 826 within 120 ps) lost under 17 ps and had 65 ps or more, and the median endpoint gained 13 ps.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/fanout.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -101,14 +101,20 @@ set west_strip 28.0
 set ring_channel 30.0
 set west_column [expr {$core_left + $west_strip + $buffer_width}]
 set east_column [expr {$west_column + $ring_width + $ring_channel}]
-set east_column_bottom [expr {($core_bottom + $core_top) / 2 - 1.5 * $ring_height}]
+
+# The macro's rd_out[0] lies 0.048 um above its lower edge. Stacked edge to edge, the wire into that pin came within
+# the wide-metal spacing of the M4 obstruction of the macro below (three M4 markers in routes 7 and 9), so the
+# macros of a column stand 1.08 um apart.
+set ring_gap 1.08
+set ring_step [expr {$ring_height + $ring_gap}]
+set east_column_bottom [expr {($core_bottom + $core_top) / 2 - 1.5 * $ring_height - $ring_gap}]
 
 foreach inst [lrange $ring 0 2] level {2 1 0} {
-    place_fixed $inst $east_column [expr {$east_column_bottom + $level * $ring_height}] \
+    place_fixed $inst $east_column [expr {$east_column_bottom + $level * $ring_step}] \
         [pins_towards [$inst getMaster] 0 any]
 }
 foreach inst [lrange $ring 3 4] level {1 0} {
-    place_fixed $inst $west_column [expr {$core_bottom + $level * $ring_height}] [pins_towards [$inst getMaster] 1 any]
+    place_fixed $inst $west_column [expr {$core_bottom + $level * $ring_step}] [pins_towards [$inst getMaster] 1 any]
 }
 
 # ROW BUFFERS
