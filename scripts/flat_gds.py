@@ -133,8 +133,10 @@ for index in sorted(counts, key=lambda index: top_layout.cell(index).name):
 verdict()
 
 # OUTPUT
+# Without timestamps the same inputs give the same bytes, so the file that sign-off reads can be matched by checksum.
 options = pya.SaveLayoutOptions()
 options.format = "GDS2"
+options.gds2_write_timestamps = False
 top_layout.write(flat_gds + ".part", options)
 os.replace(flat_gds + ".part", flat_gds)
 
