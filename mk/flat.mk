@@ -11,7 +11,7 @@ FLAT_CLOCKS ?= propagated
 .PHONY: flat-timing flat-timing-bad
 
 # $(1) mode, $(2) corner, $(3) log, $(4) extra environment. FLAT_TOP_PARASITICS=none and FLAT_CLOCKS=ideal give a
-# development run on a placed top, which never passes.
+# development run on a placed top, and FLAT_KIT_CLOCK_GATES=1 one on the kit's clock gate views; neither passes.
 define flat_run
 top_spef=$(FLAT_TOP_PARASITICS)/$(2).spef; [ "$(FLAT_TOP_PARASITICS)" != none ] || top_spef=none; \
 FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(FLAT_DIR) FLAT_CLOCKS=$(FLAT_CLOCKS) \
@@ -32,16 +32,25 @@ flat-timing:
 	    $(call flat_run,$$mode,$$corner,$(FLAT_DIR)/$${mode}_$${corner}.log,) || failed="$$failed $$mode/$$corner"; \
 	  done; \
 	done; \
+	echo "flat-timing: reports for the hand-off in $(FLAT_DIR)/MODE_CORNER_timing.txt"; \
 	if [ -n "$$failed" ]; then echo "flat-timing: failed at$$failed"; exit 1; fi; \
 	echo "flat-timing: passed in every mode and corner"
 
-# The partition's parasitics read into three copies, as if the path of u_sad2 had been left out. The copy without
-# wires times faster than the others, so only the annotation check can catch it.
+# Two broken inputs, each of which must fail for its own reason: the partition's parasitics read into three
+# copies, as if the path of u_sad2 had been left out (the copy without wires times faster than the others, so only
+# the annotation check can catch it), and the kit's clock gate views read as they are, through which no rising edge
+# leaves a gate held open in shift.
 flat-timing-bad:
-	@mkdir -p $(FLAT_DIR); \
-	log=$(FLAT_DIR)/bad_func_SS.log; \
-	if $(call flat_run,func,SS,$$log,FLAT_SPEF_INSTANCES="u_sad0 u_sad1 u_sad3"); then \
+	@mkdir -p $(FLAT_DIR)/bad; \
+	log=$(FLAT_DIR)/bad/func_SS.log; \
+	if $(call flat_run,func,SS,$$log,FLAT_WORK=$(FLAT_DIR)/bad FLAT_SPEF_INSTANCES="u_sad0 u_sad1 u_sad3"); then \
 	  echo "flat-timing-bad: the copy without parasitics passed"; exit 1; fi; \
 	grep -q '^CHECK FAILED: func/SS u_sad2 is not fully annotated' $$log || \
-	  { echo "flat-timing-bad: failed for another reason"; exit 1; }; \
-	echo "flat-timing-bad: the copy u_sad2 without parasitics was caught"
+	  { echo "flat-timing-bad: the copy without parasitics failed for another reason"; exit 1; }; \
+	echo "flat-timing-bad: the copy u_sad2 without parasitics was caught"; \
+	log=$(FLAT_DIR)/bad/shift_SS.log; \
+	if $(call flat_run,shift,SS,$$log,FLAT_WORK=$(FLAT_DIR)/bad FLAT_KIT_CLOCK_GATES=1); then \
+	  echo "flat-timing-bad: the kit's clock gate views passed"; exit 1; fi; \
+	grep -q '^CHECK FAILED: shift/SS the clock does not pass the array gate of u_sad0' $$log || \
+	  { echo "flat-timing-bad: the kit's clock gate views failed for another reason"; exit 1; }; \
+	echo "flat-timing-bad: the array clocks stopped at the kit's clock gates were caught"

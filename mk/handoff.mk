@@ -27,7 +27,7 @@ HANDOFF_BUMPS ?= $(BUILD)/flow/motion_stats/reports/asap7/motion_stats/base/bump
 
 # The flat assembly's reports, from make flat-timing, go into the top's package.
 HANDOFF_FLAT_TIMING ?= $(FLAT_DIR)
-HANDOFF_FLAT_TIMING_FILES := func_SS.log func_FF.log shift_SS.log shift_FF.log
+HANDOFF_FLAT_TIMING_FILES := $(foreach run,func_SS func_FF shift_SS shift_FF,$(run).log $(run)_timing.txt)
 
 HANDOFF_FREEZE := 9bd71c6
 HANDOFF_RECORD_DIR ?= runs

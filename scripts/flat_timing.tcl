@@ -11,27 +11,43 @@ set corner [setting FLAT_CORNER SS]
 set session $mode/$corner
 set development {}
 
+# Lines for the log, and for the hand-off report once it is open
+proc note {text} {
+    puts $text
+    if {[info exists ::handoff]} { puts $::handoff $text }
+}
+
 proc figure {item quantity value {path ""}} {
     set line "FIGURE $::session $item $quantity $value"
     if {$path ne ""} {
         append line " from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
     }
-    puts $line
+    note $line
 }
 
-proc fail {text} { check_fail "$::session $text" }
+proc report {args} {
+    sta::redirect_string_begin
+    {*}$args
+    note [string trimright [sta::redirect_string_end]]
+}
+
+proc fail {text} {
+    check_fail "$::session $text"
+    if {[info exists ::handoff]} { puts $::handoff "CHECK FAILED: $::session $text" }
+}
 
 proc finish {} {
     set count [llength $::check_failures]
     if {[llength $::development]} {
         puts [string repeat * 100]
-        puts "flat timing $::session: DEVELOPMENT RUN ([join $::development {, }]), $count failures"
+        note "flat timing $::session: DEVELOPMENT RUN ([join $::development {, }]), $count failures"
         puts [string repeat * 100]
     } elseif {$count} {
-        puts "flat timing $::session: FAIL, $count failures"
+        note "flat timing $::session: FAIL, $count failures"
     } else {
-        puts "flat timing $::session: PASS"
+        note "flat timing $::session: PASS"
     }
+    if {[info exists ::handoff]} { close $::handoff }
     exit [expr {$count ? 1 : 0}]
 }
 
@@ -50,8 +66,10 @@ set partition_parasitics [setting FLAT_PARTITION_SPEF build/signoff/sad_partitio
 set clocks [setting FLAT_CLOCKS propagated]
 set work [setting FLAT_WORK build/flat_timing]
 
-# A placed top has neither wires nor a clock tree. Such a run is allowed only when asked for by name, and it
-# never passes as sign-off.
+# A placed top has neither wires nor a clock tree, and the kit's own clock gate views stop the array clocks in
+# shift. Such a run is allowed only when asked for by name, and it never passes as sign-off.
+set kit_clock_gates [setting FLAT_KIT_CLOCK_GATES 0]
+if {$kit_clock_gates} { lappend development "kit clock gate views" }
 if {$top_parasitics eq "none"} { lappend development "top without parasitics" }
 if {$clocks eq "ideal"} {
     lappend development "ideal clocks"
@@ -84,12 +102,61 @@ foreach file [list $top_netlist $partition_netlist] expected {motion_stats sad_p
 if {[llength $::check_failures]} { finish }
 
 # LIBRARIES
-# The kit's SRAM views are typical only, and the SDC derates them by 10%.
+# The kit's ICG cells give CLK to GCLK as an unconditional rise and fall arc, beside a fall-only arc under
+# when "(ENA) + (!ENA * SE)". OpenSTA drops an unconditional arc as soon as a condition on the same pins holds, so
+# with scan_en at 1 no rising edge leaves a gate and the registers behind it lose their clock. The levels' sign-off
+# reads the kit with that condition taken off, and so does this check, from a view rewritten in the work folder.
+proc open_clock_gates {kit_file view} {
+    set channel [open $kit_file]
+    if {[file extension $kit_file] eq ".gz"} { zlib push gunzip $channel }
+    set text [read $channel]
+    close $channel
+    set gates [regexp -all {clock_gating_integrated_cell\s*:} $text]
+    set opened [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+        $text {\1} text]
+    if {$gates == 0 || $opened != $gates} { error "$kit_file: $opened of $gates clock gates rewritten" }
+    set channel [open $view.[pid] w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $view.[pid] $view
+    return $opened
+}
+
+# The kit's SRAM views are typical only, and the SDC derates them by 10%. The kit has two FF releases of the
+# SIMPLE cells, and only the older one, which the flow reads, is taken.
 suppress_msg 1212
+# clk and hclk have no common period, and their crossings are bounded by set_max_delay.
+suppress_msg 1010
 set role [dict get {SS slow FF fast} $corner]
 set kit_views $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-read_corner_libraries $role [list $kit_views/fakeram7_256x256.lib $kit_views/fakeregfile_128x64.lib \
-    views/droop_temp_sensor_$role.lib]
+file mkdir $work/liberty
+set opened_gates 0
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach vt {LVT RVT SLVT} {
+        set file [lindex [lsort [glob $kit_views/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+        if {$group eq "SEQ" && !$kit_clock_gates} {
+            set view $work/liberty/[file rootname [file tail $file]].lib
+            if {[catch { incr opened_gates [open_clock_gates $file $view] } message]} {
+                fail "cannot rewrite the clock gates: $message"
+                finish
+            }
+            set file $view
+        }
+        read_liberty $file
+    }
+}
+figure design opened_clock_gate_cells $opened_gates
+
+set kit_libraries [get_libs *]
+foreach file [list $kit_views/fakeram7_256x256.lib $kit_views/fakeregfile_128x64.lib \
+        views/droop_temp_sensor_$role.lib] {
+    read_liberty $file
+}
+set macro_cells {}
+foreach library [get_libs *] {
+    if {$library in $kit_libraries} continue
+    foreach cell [get_lib_cells [get_name $library]/*] { lappend macro_cells [get_name $cell] }
+}
 
 # NETLISTS
 if {[catch {
@@ -418,26 +485,77 @@ dict for {level count} $counts {
     }
 }
 
+# HAND-OFF REPORT
+# The constraints' figures, the worst paths, the boundaries of the copies, the port registers' clocks and the
+# alarm stop, for the hand-off.
+set handoff [open $work/${mode}_${corner}_timing.txt w]
+puts $handoff "Flat timing $session ($check), [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
+puts $handoff "top $top_netlist, $top_parasitics"
+puts $handoff "partition $partition_netlist, $partition_parasitics"
+puts $handoff "constraints constraints/motion_stats_$mode.sdc, constraints/motion_stats_${mode}_flat.sdc; times in ps"
+
 # CONSTRAINTS
 # The functional SDC leaves scan free only for the flow's repair, and sign-off reads it with scan held.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 set_operating_conditions -analysis_type on_chip_variation
-set mode_sdc [dict get {func constraints/motion_stats_func.sdc
-    shift {constraints/motion_stats_shift.sdc constraints/motion_stats_shift_flat.sdc}} $mode]
-foreach file [setting FLAT_SDC $mode_sdc] {
+
+# The top's SDC counts its port budgets from the register nearest the mean clock arrival of the registers that it
+# sees. In the top's own sign-off those are the top's registers alone, since the partitions are abstracts there and
+# the SRAMs and the sensor are skipped as macros. Flat, the copies' registers, which the tree clocks earlier than
+# the top's, would pull the mean and the reference earlier. Their clock pins and the macros' are held at 0 while the
+# top's SDC is read, and freed after it, so that the budgets count from the register of the top's sign-off.
+set held_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[level_of [get_full_name $pin]] ne "top" || [get_property [get_cells -of_objects $pin] ref_name] in $macro_cells} {
+        lappend held_clock_pins $pin
+    }
+}
+figure design clock_pins_left_out_of_budget_reference [llength $held_clock_pins]
+
+set level_sdc constraints/motion_stats_$mode.sdc
+set flat_sdc constraints/motion_stats_${mode}_flat.sdc
+foreach file [list $level_sdc $flat_sdc] {
     if {![file isfile $file]} {
         fail "missing constraints $file"
         finish
     }
-    read_sdc_strict $file
 }
+set_case_analysis 0 $held_clock_pins
+read_sdc_strict $level_sdc
+unset_case_analysis $held_clock_pins
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    figure design budget_reference_$clock $label
+    if {[level_of $label] ne "top"} { fail "the port budgets of $clock count from $label, which is no top register" }
+}
+read_sdc_strict $flat_sdc
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+
+# ARRAY GATES
+# Each copy's array clock must leave its gate later than it reaches it, or the registers behind the gate are timed
+# from a clock that starts at the gate.
+if {$clocks eq "propagated"} {
+    foreach copy $copies {
+        set gate_input [get_property [get_pins $copy/u_array_gate.u_icg/CLK] arrival_max_rise]
+        set gate_output [get_property [get_pins $copy/u_array_gate.u_icg/GCLK] arrival_max_rise]
+        if {![string is double -strict $gate_input] || ![string is double -strict $gate_output]} {
+            fail "the array gate of $copy has no clock arrival"
+            continue
+        }
+        set arrivals "[format %.1f $gate_input] in, [format %.1f $gate_output] out"
+        if {$gate_output <= $gate_input} {
+            fail "the clock does not pass the array gate of $copy ($arrivals)"
+            continue
+        }
+        figure $copy array_gate_clock_ps $arrivals
+    }
+}
 
 sta::redirect_string_begin
 set clean [check_setup -verbose]
 set unconstrained [sta::redirect_string_end]
-puts $unconstrained
+note [string trimright $unconstrained]
 set items 0
 foreach {line count} [regexp -all -inline {There (?:is|are) (\d+) } $unconstrained] { incr items $count }
 figure design check_setup_items $items
@@ -454,8 +572,8 @@ set failing [sta::endpoint_violation_count $side]
 figure design failing_endpoints $failing
 figure design total_negative_slack_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 if {$failing} { fail "$failing endpoints fail $check" }
-report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end
-report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end
+report report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 # PARTITION BOUNDARIES
 foreach copy $copies {
@@ -467,10 +585,116 @@ foreach copy $copies {
             continue
         }
         figure $item ${check}_slack_ps [format %.1f [get_property [lindex $paths 0] slack]] [lindex $paths 0]
-        report_checks -path_delay $side -through $pins -group_path_count 5 -endpoint_path_count 1 -format end
-        report_checks -path_delay $side -through $pins -format full_clock_expanded -fields {slew cap fanout} -digits 1
+        report report_checks -path_delay $side -through $pins -group_path_count 5 -endpoint_path_count 1 -format end
+        report report_checks -path_delay $side -through $pins -format full_clock_expanded -fields {slew cap fanout} \
+            -digits 1
     }
 }
+
+# SENSOR TEMPERATURE CODE
+# The bound from the sensor's asynchronous pins must be timed, into the toggle synchronizer as well.
+if {$mode eq "func" && $side eq "max"} {
+    foreach item {temp_code temp_valid} pattern {u_sensor/temp_code[*] u_sensor/temp_valid} {
+        set pins [get_pins $pattern]
+        set path [lindex [find_timing_paths -path_delay max -from $pins -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} {
+            fail "no bounded path from u_sensor/$item"
+            continue
+        }
+        figure sensor_$item max_delay_slack_ps [format %.1f [get_property $path slack]] $path
+        report report_checks -path_delay max -from $pins -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    }
+}
+
+# PORT REGISTER CLOCKS
+# Each register's clock arrival is taken midway between its early and late arrival, as the budgets' reference is.
+proc clock_arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# Ports, macros and clock gates are left out.
+proc add_register {pins_name pin} {
+    upvar $pins_name pins
+    if {[$pin is_top_level_port]} return
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $::macro_cells} return
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+        dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+}
+
+# Clock pins of the registers at the starts (from) or ends (to) of the paths through pins
+proc registers_at {pins end} {
+    set found {}
+    foreach path [find_timing_paths -path_delay min_max -through $pins -group_path_count 100000 -endpoint_path_count 1] {
+        add_register found [get_property $path [dict get {from startpoint to endpoint} $end]]
+    }
+    return $found
+}
+
+proc clock_row {label found} {
+    if {![dict size $found]} {
+        fail "no register found for $label"
+        return
+    }
+    set arrivals {}
+    dict for {name pin} $found { lappend arrivals [list [clock_arrival $pin] $name] }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}]
+    set farthest [lindex [lsort -real -decreasing -index 0 \
+        [lmap entry $arrivals { list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] }]] 0]
+    note [format "%-34s %6d %8.1f %8.1f %8.1f %8.1f  %s" $label [llength $arrivals] $mean [lindex $arrivals 0 0] \
+        [lindex $arrivals end 0] [lindex $farthest 0] [lindex $farthest 1]]
+    return $mean
+}
+
+proc clock_rows {label found} {
+    foreach clock {clk hclk} {
+        set pins [dict filter $found script {name pin} {
+            expr {$clock in [lmap object [get_property $pin clocks] { get_name $object }]}
+        }]
+        if {[dict size $pins]} { clock_row "$label, $clock" $pins }
+    }
+}
+
+note "\nClock arrival at the port registers, midway between early and late:"
+note [format "%-34s %6s %8s %8s %8s %8s  %s" registers count mean earliest latest skew "farthest from the mean"]
+set data_inputs [lmap port [all_inputs] {
+    if {[regexp {^(clk|hclk|rst_n|scan_.*)$} [get_name $port]]} continue
+    set port
+}]
+set data_outputs [lmap port [all_outputs] { if {[string match scan_* [get_name $port]]} continue; set port }]
+clock_rows "top ports" [dict merge [registers_at $data_inputs to] [registers_at $data_outputs from]]
+clock_rows "top scan ports" [dict merge [registers_at [get_ports -quiet {scan_in[*]}] to] \
+    [registers_at [get_ports -quiet {scan_out[*]}] from]]
+
+foreach copy $copies {
+    set inputs [get_pins -filter "direction == input" $copy/*]
+    set inputs [lmap pin $inputs { if {[get_name $pin] eq "clk"} continue; set pin }]
+    set outputs [get_pins -filter "direction == output" $copy/*]
+    set inside {}
+    set facing {}
+    dict for {name pin} [dict merge [registers_at $inputs to] [registers_at $outputs from] \
+            [registers_at $inputs from] [registers_at $outputs to]] {
+        if {[level_of $name] eq $copy} { dict set inside $name $pin } else { dict set facing $name $pin }
+    }
+
+    # The copy's clock pin is hierarchical, so its arrival is read at the first cells inside.
+    set entry {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $copy/clk]] {
+        if {[level_of [get_full_name $pin]] eq $copy && ![get_property $pin is_hierarchical]} {
+            lappend entry [clock_arrival $pin]
+        }
+    }
+    if {[llength $entry]} { note [format "%-34s %6s %8.1f" "$copy clock pin" "" [tcl::mathfunc::min {*}$entry]] }
+
+    set inside_mean [clock_row "$copy port registers" $inside]
+    set facing_mean [clock_row "top registers facing $copy" $facing]
+    if {$inside_mean ne "" && $facing_mean ne ""} {
+        figure $copy port_register_clock_offset_ps [format %+.1f [expr {$inside_mean - $facing_mean}]]
+    }
+}
+note ""
 
 # ALARM STOP
 # sensor alarm at N, alarm_capture at N+1, alarm_stop at N+2, stop_q of each copy at N+3, and the array gate's
@@ -495,7 +719,7 @@ proc hop {item args} {
     set slack [format %.1f [get_property $path slack]]
     figure $item ${::check}_slack_ps $slack $path
     if {$slack < 0} { fail "alarm hop $item fails $::check by $slack ps" }
-    report_checks -path_delay $::side {*}$args -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    report report_checks -path_delay $::side {*}$args -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 
 if {$mode eq "func"} {
@@ -515,7 +739,7 @@ if {$mode eq "func"} {
         hop $copy/u_array_gate.u_icg -from $port_flop -to $enable
     }
 } else {
-    puts "alarm stop: timed in func, since scan_mode holds the alarm low in $mode"
+    note "alarm stop: timed in func, since scan_mode holds the alarm low in $mode"
 }
 
 finish
