@@ -317,7 +317,15 @@ if {$clock_port eq "NULL" || $direct > 0} {
         set parasitics "estimated"
     }
     set ::clock_tree_built 1
-    read_sdc $::env(TARGETS_SDC)
+    # The partition's insertion is counted from its clk pin as the top drives it, without the buffer that the
+    # partition's own SDC puts there, so its committed SDC is read as the views are written. That buffer had added about 30 ps, so the copies' registers read as level with
+    # the top's while flat timing found them 32 ps early at SS.
+    if {$level eq "sad_partition"} {
+        set ::abstract_views 1
+        read_sdc constraints/sad_partition_func.sdc
+    } else {
+        read_sdc $::env(TARGETS_SDC)
+    }
     set_propagated_clock [all_clocks]
     set period [get_property [get_clocks clk] period]
     set bound [expr {0.05 * $period}]
