@@ -4,7 +4,7 @@
 SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
 SIGNOFF_STEPS := abstract-sad_partition signoff-run-sad_partition gds-motion_stats flat-gds signoff-run-motion_stats \
 	flat-timing scan-sim-sad_partition scan-sim-motion_stats xcheck check-targets ir-sum exceptions \
-	alarm-latency-gates handoff-sad_partition handoff-motion_stats
+	alarm-latency-gates mutants-prove handoff-sad_partition handoff-motion_stats
 
 .PHONY: signoff signoff-run-sad_partition signoff-run-motion_stats
 
