@@ -90,7 +90,8 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 # Global route repairs with the same fanout limit as placement. It keeps no setup margin: from global to detailed
 # route in run 9, only paths from the ring's read select lost slack (up to 90 ps), every other endpoint that lost
-# any (16 of 826 within 120 ps) lost under 17 ps and had 65 ps or more, and the median endpoint gained 13 ps.
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/fanout.tcl
+# any (16 of 826 within 120 ps) lost under 17 ps and had 65 ps or more, and the median endpoint gained 13 ps. The
+# select paths get their margin from a derate on u_ring's wires in the hook.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
