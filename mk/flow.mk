@@ -49,6 +49,23 @@ picture-sad_partition:
 	klayout -zz -r flow/sad_partition/picture.py -rd boxes=$(SAD_WORK)/picture_boxes.txt \
 	  -rd out=$(SAD_PICTURE_FILE) -rd width=1000
 
+# ROUTED ECO
+# The ECO reads the routed database that the flow keeps (5_3_fillcell.odb) and writes 5_route.odb, from which the
+# finishing stage runs again. Its hold margin is the flow's own, which detailed routing ate into. Slew and
+# capacitance keep 20% clear of their limits, because sign-off extracts the ECO's new wires again.
+ECO_SAD_HOLD_MARGIN := 15
+ECO_SAD_SETUP_MARGIN := 0
+ECO_SAD_SLEW_MARGIN := 20
+
+.PHONY: eco-sad_partition
+eco-sad_partition:
+	$(SAD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sad_partition/eco.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(SAD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sad_partition/eco.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_MARGIN=$(ECO_SAD_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SAD_SETUP_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SAD_SLEW_MARGIN)
+	$(SAD_ORFS) do-finish
+	$(SAD_ORFS) do-gds
+
 # VT SHARE
 VT_DATABASE ?= $(SAD_RESULTS)/6_final.odb
 

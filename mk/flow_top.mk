@@ -61,13 +61,16 @@ bump-sources:
 	$(PYTHON) scripts/bump_sources.py $(TOP_WORK)/reports/asap7/motion_stats/base/bumps.txt \
 	  $(TOP_WORK)/reports/asap7/motion_stats/base/straps.txt signoff/motion_stats.power.toml
 
-# HOLD ECO
-# The routed database is kept as 5_route_routed.odb, the ECO writes 5_route.odb, and the finishing stage runs again.
+# ROUTED ECO
+# The ECO reads the routed database that the flow keeps (5_3_fillcell.odb) and writes 5_route.odb, from which the
+# finishing stage runs again. The setup margin is what the ECO must leave at the slow corner.
 ECO_HOLD_MARGIN := 8
+ECO_SETUP_MARGIN := 10
 
 .PHONY: eco-motion_stats
 eco-motion_stats:
-	[ -f $(TOP_RESULTS)/5_route_routed.odb ] || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/motion_stats/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/motion_stats/eco.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/motion_stats/eco.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
