@@ -32,7 +32,23 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 eco_legalize $cells
 
 # ROUTING
-eco_route [eco_changed_nets $pins] [eco_changed_cells $cells] $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+# The router holds untouched nets as fixed metal and checks no end-of-line or corner rule against it, so sign-off
+# can still find a few such markers beside the new wires. A second round routes the nets that sign-off's routing
+# report names again, together with the changed ones.
+set touched [eco_changed_nets $pins]
+if {[info exists ::env(ECO_REROUTE)]} {
+    set report [open $::env(ECO_REROUTE)]
+    foreach line [split [read $report] \n] {
+        if {![regexp {^\S+: (\S+) and (\S+) at } $line -> first second]} continue
+        foreach name [list $first $second] {
+            if {[[ord::get_db_block] findNet $name] eq "NULL"} { error "eco: $name in $::env(ECO_REROUTE) is no net" }
+            lappend touched $name
+            puts "eco: $name routed again for a sign-off marker"
+        }
+    }
+    close $report
+}
+eco_route [lsort -unique $touched] [eco_changed_cells $cells] $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
