@@ -45,3 +45,13 @@ grt,motion_stats,9,0948c8b,5.68,0,7.73,0,,,,trunks at default width; usage 8.82%
 route,motion_stats,9,0948c8b,,,,,3,,,368721 um of wire; 343531 vias; the 3 M4 spacing markers of run 7 at ring SRAM rd_out[0]
 final,motion_stats,9,0948c8b,-37.83,-303.5,2.80,0,3,4388.7,33846,SIGNOFF FAIL: rtl ir (stale pending rows) slack electrical levels; open routing clocks; IR 1.32%; power 278.0 mW
 final,sad_partition,6,0948c8b,28.03,0,3.62,0,0,4314.7,32373,SIGNOFF PASS again on the layout of run 5 after the top's RTL changed
+grt,motion_stats,10,9f8c536,0.30,0,-2.90,0,,,,flow figures at global route; one-corner sessions read setup -2.2 ps at SS and hold +0.5 ps at FF (pixel inputs both); usage 8.84%; clock slew at TT 36.6 ps estimated (run 9: 73.9)
+route,motion_stats,10,9f8c536,,,,,,,,detailed route killed twice by the out-of-memory killer (17.7 and 21.4 GB resident) while other sessions held over 20 GB; not started again
+final,sad_partition,7,9f8c536,28.26,0,-0.36,0,0,4316.1,,make signoff from a clean checkout (partition route run 5); SIGNOFF FAIL on hold at FF (one scan path); outline from DIE_AREA since 5fbe1e5
+grt,motion_stats,11,9f8c536,1.03,0,9.26,0,,,,make signoff; flow figures; one-corner sessions +1.5 ps setup at SS and +6.5 ps hold at FF
+route,motion_stats,11,9f8c536,,,,,0,,,369902 um of wire; 349001 vias; 0 markers after 64 iterations (36.6 min)
+final,motion_stats,11,9f8c536,-22.33,-106.7,1.86,0,0,4515.3,,make signoff; SIGNOFF FAIL on the stale pending rows of slew clock slew and routing plus levels and record; open setup (12 endpoints; ring select trees); slew worst 263.9 ps; clock slew 26.0 ps; power 278.7 mW
+final,sad_partition,8,d0c9006,28.13,0,11.40,0,8,4339.4,,routed ECO round 1 on partition run 5 (225 hold buffers; router 0 markers in 894 s); sign-off routing check 8 corner-spacing and end-of-line markers
+final,sad_partition,9,d0c9006,28.13,0,11.40,0,4,4339.4,,routed ECO round 2 (nets of the sign-off markers routed again; router 0 markers in 504 s); SIGNOFF OPEN on 4 corner-spacing markers in signoff/pending; IR 0.54% VDD 0.60% VSS; power 50.45 mW
+grt,motion_stats,12,d0c9006,1.03,0,9.26,0,,,,run 11's tree database; u_ring wire delay derated 1.6 in global-route repair; 465 endpoints repaired; run 11's worst endpoints +67.1 and +45.7 ps without the derate
+route,motion_stats,12,d0c9006,,,,,0,,,0 markers (45.1 min)
