@@ -149,4 +149,51 @@ the two endpoints of run 11's worst paths read +67.1 and +45.7 ps at global rout
 +4.3 and +8.3 ps before. Detailed routing ended with 0 markers after 45 minutes. Sign-off then read the top
 against the views of the partition after its ECO (``runs/sad_partition_eco_1.rst``).
 
-RUN12_TABLE
+Top sign-off run 6 (``signoff run signoff/motion_stats.toml -j 10 --record``) read route run 12 with the views of
+the partition after its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 11
+     - run 12
+   * - setup at SS
+     - -22.3 ps, 12 endpoints
+     - +10.2 ps (pixel inputs, ``pix_data[29]`` into ``u_west/skid_beat[29]``)
+   * - hold at FF
+     - +1.9 ps
+     - +1.8 ps (pixel inputs, ``pix_data[24]`` into ``u_west/skid_beat[24]``)
+   * - slew and capacitance
+     - none over, worst 263.9 ps
+     - none over, worst 264.0 ps and 11.3 fF
+   * - clock slew at TT
+     - 26.0 ps
+     - 25.2 ps
+   * - port-register skew
+     - 10.6 ps
+     - 10.4 ps
+   * - router markers
+     - 0
+     - 0
+   * - static IR drop
+     - VDD 1.32%, VSS 1.34%, VDDS 0.15%
+     - VDD 1.32%, VSS 1.34%, VDDS 0.15%
+   * - power on the workload
+     - 278.7 mW
+     - 278.8 mW
+
+The run ends in SIGNOFF OPEN: 28 checks pass, and the levels check is open because the partition's own run is open
+on its four corner-spacing markers::
+
+    SIGNOFF OPEN motion_stats (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first sign-off run of route run 12 was started while the partition's sign-off run was running, which empties the
+partition's folder first. It read no power for the partitions (76.4 mW in all) and was stopped. ``make ir-sum``
+passed on that run's drop tables with 0.01 mV at the partitions' pins, so it does not notice a top analysis that
+left the partitions' currents out. Run 6 ran after the partition's run had ended, into a folder of its own, and
+``make ir-sum`` on its tables reads 1.94% at most (``u_sad1``, VSS).
+
+Still open: route run 12 rests on a derate in the flow's global-route hook and on the partition ECO, and ``make
+signoff`` has not yet run whole with both; the pixel inputs, with +10.2 ps of setup and +1.8 ps of hold, are now
+the top's tightest paths in both directions.
