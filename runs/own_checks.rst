@@ -235,3 +235,37 @@ so the rest of the gap, about 12 ps, is not explained.
 The func FF misses come from the reference of the port budgets. Flat, the mean clock arrival includes the
 partitions' 13,956 registers, which are balanced against the top's registers at SS and come earlier at FF, so
 the pixel inputs read 7.6 ps worse than in the top's own sign-off (+2.8 ps).
+
+Route run 12 and partition sign-off run 9
+-----------------------------------------
+
+The own checks ran from a checkout of commit d0c9006 with the ECO files of commit 78a5f90 added, on route run 12
+and the partition after its ECO, each by its make target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - pass in every mode and corner: func +10.2 ps setup at SS and +1.8 ps hold at FF, shift +2,277.4 ps and
+       +1.8 ps; alarm hops +389.4 ps or more at SS
+   * - ``make scan-sim-sad_partition``, ``make scan-sim-motion_stats``
+     - pass (2 chains; 11 chains, 18,048 flops)
+   * - ``make xcheck``
+     - pass
+   * - ``make check-targets``
+     - pass; SLVT 0.6% and 17.7%; partition insertion 310 ps; copies' registers 41 to 42 ps before the top
+       registers facing them (bound 44 ps)
+   * - ``make ir-sum``
+     - pass, 1.94% at most (``u_sad1``, VSS), on top sign-off run 6
+   * - ``make exceptions``
+     - pass
+   * - ``make alarm-latency-gates``
+     - pass, 3 and 4 edges on every copy
+   * - ``make mutants-prove``
+     - pass, five proofs
+
+``make ir-sum`` also passed, with 0.01 mV at the partitions' pins, on the drop tables of a stopped top sign-off run
+that had read no power for the partitions; the check does not test that the top's analysis carried their currents.
+The hand-off targets were not run on these databases.

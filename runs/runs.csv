@@ -55,4 +55,4 @@ final,sad_partition,8,d0c9006,28.13,0,11.40,0,8,4339.4,,routed ECO round 1 on pa
 final,sad_partition,9,d0c9006,28.13,0,11.40,0,4,4339.4,,routed ECO round 2 (nets of the sign-off markers routed again; router 0 markers in 504 s); SIGNOFF OPEN on 4 corner-spacing markers in signoff/pending; IR 0.54% VDD 0.60% VSS; power 50.45 mW
 grt,motion_stats,12,d0c9006,1.03,0,9.26,0,,,,run 11's tree database; u_ring wire delay derated 1.6 in global-route repair; 465 endpoints repaired; run 11's worst endpoints +67.1 and +45.7 ps without the derate
 route,motion_stats,12,d0c9006,,,,,0,,,0 markers (45.1 min)
-final,motion_stats,6,d0c9006,10.22,0,1.79,0,0,4515.3,,sign-off of route run 12 with the partition's ECO views; SIGNOFF OPEN (28 passed; levels open on the partition's routing row); IR 1.32%/1.34%/0.15%; power 278.8 mW; clock slew 25.2 ps
+final,motion_stats,12,d0c9006,10.22,0,1.79,0,0,4515.3,,sign-off of route run 12 with the partition's ECO views; SIGNOFF OPEN (28 passed; levels open on the partition's routing row); IR 1.32%/1.34%/0.15%; power 278.8 mW; clock slew 25.2 ps

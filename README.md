@@ -33,7 +33,8 @@ runs and flat timing failed. Two runs on its databases then closed most of what 
 Slew, capacitance, clock slew and the router markers are closed at the top since route run 11. Flat timing,
 corrected so that it defines the array clocks and the port-budget reference as the levels' own sign-off does
 (`runs/flat_timing_3.rst`), passes in every mode and corner on route run 12, with the alarm stop's three hops and
-the four gate enables timed (+389.4 ps or more at SS). The project's other own checks pass on route run 12 as well.
+the four gate enables timed (+389.4 ps or more at SS). On route run 12 the scan shift, four-state, targets, IR
+sum, exception, gate-level alarm and mutant-proof checks pass as well; the hand-off package was not rebuilt on it.
 
 **RTL freeze is declared at commit 9bd71c6** (`runs/rtl_freeze.rst`). Since then `rtl/` has not changed, and a
 change to it must come as an ECO. Outlines: the partition is a 100.449 um square (core 1.026 to 99.414 by 1.08 to
