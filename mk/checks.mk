@@ -163,12 +163,13 @@ check-targets-bad:
 # Both tables come from signoff's IR runs at the typical corner, whose supply is 0.7 V.
 IR_SUM_TOP ?= $(BUILD)/signoff/motion_stats/ir
 IR_SUM_PARTITION ?= $(BUILD)/signoff/sad_partition/ir
-IR_SUM = $(PYTHON) scripts/ir_sum.py --supply 0.7 --limit 3 --copies 4 --top $(IR_SUM_TOP)
+IR_SUM_PARTITION_REPORT ?= $(BUILD)/signoff/sad_partition/report.json
+IR_SUM = $(PYTHON) scripts/ir_sum.py --supply 0.7 --limit 3 --copies 4 --partition-report $(IR_SUM_PARTITION_REPORT)
 
 .PHONY: ir-sum ir-sum-bad
 
 ir-sum:
-	$(IR_SUM) --partition $(IR_SUM_PARTITION)
+	$(IR_SUM) --top $(IR_SUM_TOP) --partition $(IR_SUM_PARTITION)
 
 # The partition's VDD table with every voltage 25 mV lower, which must fail
 ir-sum-bad:
@@ -176,8 +177,21 @@ ir-sum-bad:
 	cp $(IR_SUM_PARTITION)/VSS.voltage.csv $(BUILD)/ir_sum_bad/; \
 	awk -F, 'BEGIN { OFS = "," } NR > 1 { $$NF = sprintf("%.6f", $$NF - 0.025) } { print }' \
 	  $(IR_SUM_PARTITION)/VDD.voltage.csv > $(BUILD)/ir_sum_bad/VDD.voltage.csv; \
-	if $(IR_SUM) --partition $(BUILD)/ir_sum_bad > $(BUILD)/ir_sum_bad/ir_sum.log; then \
+	if $(IR_SUM) --top $(IR_SUM_TOP) --partition $(BUILD)/ir_sum_bad > $(BUILD)/ir_sum_bad/ir_sum.log; then \
 	  echo "ir-sum-bad: a partition 25 mV lower passed"; exit 1; fi; \
 	grep 'VDD .* FAIL' $(BUILD)/ir_sum_bad/ir_sum.log | head -n 1; \
 	grep -q 'VDD .* FAIL' $(BUILD)/ir_sum_bad/ir_sum.log || { echo "ir-sum-bad: failed for another reason"; exit 1; }; \
 	echo "ir-sum-bad: the deeper partition drop was caught"
+
+# The top's IR tables and script with every partition copy's power set to 0, as in a top run that read no partition
+# report, which must fail
+.PHONY: ir-sum-bad-power
+ir-sum-bad-power:
+	@rm -rf $(BUILD)/ir_sum_bad_power; mkdir -p $(BUILD)/ir_sum_bad_power; \
+	cp $(IR_SUM_TOP)/*.voltage.csv $(BUILD)/ir_sum_bad_power/; \
+	sed -E 's/"(u_sad[0-9]+)" "[^"]*"/"\1" "0.0"/g' $(IR_SUM_TOP)/VDD.tcl > $(BUILD)/ir_sum_bad_power/VDD.tcl; \
+	if $(IR_SUM) --top $(BUILD)/ir_sum_bad_power --partition $(IR_SUM_PARTITION) > $(BUILD)/ir_sum_bad_power/ir_sum.log; then \
+	  echo "ir-sum-bad-power: a top IR run without partition power passed"; exit 1; fi; \
+	grep '^power .* FAIL' $(BUILD)/ir_sum_bad_power/ir_sum.log | head -n 1; \
+	grep -q '^power .* FAIL' $(BUILD)/ir_sum_bad_power/ir_sum.log || { echo "ir-sum-bad-power: failed for another reason"; exit 1; }; \
+	echo "ir-sum-bad-power: the missing partition power was caught"

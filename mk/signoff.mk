@@ -8,8 +8,11 @@ SIGNOFF_STEPS := abstract-sad_partition signoff-run-sad_partition gds-motion_sta
 
 .PHONY: signoff signoff-run-sad_partition signoff-run-motion_stats
 
+# SIGNOFF_FLAGS=--release applies the release bars to both levels' runs (make signoff SIGNOFF_FLAGS=--release).
+SIGNOFF_FLAGS ?=
+
 signoff-run-sad_partition signoff-run-motion_stats: signoff-run-%:
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The top's levels check wants the partition's run newer than every file that the partition's configuration reads,
 # the top's RTL and bench among them, so the top's run first runs the partition's again when one of them changed.
@@ -19,7 +22,7 @@ SAD_SIGNOFF_INPUTS := $(shell find rtl tb tests models model views -type f 2>/de
 SAD_SIGNOFF_REPORT := $(BUILD)/signoff/sad_partition/report.json
 
 $(SAD_SIGNOFF_REPORT): $(SAD_SIGNOFF_INPUTS)
-	signoff run signoff/sad_partition.toml -j $(THREADS)
+	signoff run signoff/sad_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-run-motion_stats: $(SAD_SIGNOFF_REPORT)
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import re
 import sys
 
@@ -38,6 +39,25 @@ def drops(path, net, supply, instance_pattern=None):
     return worst
 
 
+def copy_watts(path, copies):
+    """Power in watts that the top's IR run gave each partition copy, read from the script that signoff wrote."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"{path}: {error}")
+    if "::so::watts" not in text:
+        sys.exit(f"{path}: no instance power list")
+    watts = {}
+    for name, value in re.findall(r'"(u_sad\d+)" "([^"]*)"', text):
+        try:
+            watts[name] = float(value)
+        except ValueError:
+            sys.exit(f"{path}: unreadable power {value!r} for {name}")
+    if len(watts) != copies:
+        sys.exit(f"{path}: power given for {len(watts)} partition copies, not {copies}")
+    return watts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="signoff ir folder of the top")
@@ -45,9 +65,24 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="supply of the IR corner in volts")
     parser.add_argument("--limit", type=float, required=True, help="summed drop limit in percent")
     parser.add_argument("--copies", type=int, required=True)
+    parser.add_argument("--partition-report", required=True, help="the partition's signoff report.json")
+    parser.add_argument("--power-tolerance", type=float, default=2.0, help="percent")
     args = parser.parse_args()
 
     failures = 0
+    # A top IR run without the partitions' currents shows only the top's own drop, which is far smaller. Each copy
+    # must carry the power of the partition's own sign-off run.
+    try:
+        partition_mw = json.load(open(args.partition_report))["figures"]["power_mw"]
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"{args.partition_report}: no power_mw figure ({error})")
+    for copy, watts in sorted(copy_watts(f"{args.top}/VDD.tcl", args.copies).items()):
+        deviation = 100.0 * abs(1000.0 * watts - partition_mw) / partition_mw
+        verdict = "PASS" if deviation <= args.power_tolerance else "FAIL"
+        if verdict != "PASS":
+            failures += 1
+        print(f"power {copy}: {1000.0 * watts:.2f} mW in the top's IR run, {partition_mw:.2f} mW in the partition's "
+              f"sign-off ({deviation:.1f}%, tolerance {args.power_tolerance:g}%) {verdict}")
     for net in ("VDD", "VSS"):
         top = drops(f"{args.top}/{net}.voltage.csv", net, args.supply, r"(u_sad\d+)")
         if len(top) != args.copies:
