@@ -51,7 +51,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=alarm",
+      "+test=alarm_reset",
+      "+test=malformed",
+      "+test=frame_change",
+      "+test=ahb_traffic"
     ]
   },
   "spec": "doc/specification.rst",
