@@ -74,3 +74,16 @@ eco-motion_stats:
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+
+# VT ECO
+# Setup repair by Vt swaps on the routed database, which moves no wire (flow/motion_stats/eco_vt.tcl). It reads
+# 5_3_fillcell.odb each time, so a second run repeats the first. With nothing under the margin it swaps nothing.
+ECO_VT_SETUP_MARGIN := 10
+
+.PHONY: eco-vt-motion_stats
+eco-vt-motion_stats:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/motion_stats/eco_vt.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_vt_extract
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/motion_stats/eco_vt.tcl ECO_STEP=swap RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  ECO_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds

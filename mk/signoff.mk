@@ -2,7 +2,8 @@
 # Every step runs even when an earlier one failed, each into its own log, and the tally ends the summary log.
 # Targets that are up to date are not rebuilt, so a run from scratch needs a fresh checkout.
 SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
-SIGNOFF_STEPS := abstract-sad_partition signoff-run-sad_partition gds-motion_stats flat-gds signoff-run-motion_stats \
+SIGNOFF_STEPS := abstract-sad_partition signoff-run-sad_partition gds-motion_stats eco-vt-motion_stats flat-gds \
+	signoff-run-motion_stats \
 	flat-timing scan-sim-sad_partition scan-sim-motion_stats xcheck check-targets ir-sum exceptions \
 	alarm-latency-gates mutants-prove handoff-sad_partition handoff-motion_stats
 
@@ -28,11 +29,18 @@ signoff-run-motion_stats: $(SAD_SIGNOFF_REPORT)
 
 # A sign-off run that ends in SIGNOFF OPEN exits 0 but is not signed off, so it is tallied as open. PARTIAL, or a
 # log without a verdict line, counts as failed.
+# SIGNOFF_FROM=STEP starts at that step, on the databases that the earlier steps left in build/, after a change
+# that only that step and the later ones read. The summary log then says where it started.
+SIGNOFF_FROM ?=
+SIGNOFF_RUN_STEPS = $(if $(SIGNOFF_FROM),$(wordlist $(call signoff_step_index,$(SIGNOFF_FROM)),100,$(SIGNOFF_STEPS)),$(SIGNOFF_STEPS))
+signoff_step_index = $(or $(strip $(foreach i,$(shell seq 1 $(words $(SIGNOFF_STEPS))),$(if $(filter $(1),$(word $(i),$(SIGNOFF_STEPS))),$(i)))),$(error SIGNOFF_FROM=$(1) is not a step of make signoff))
+
 signoff:
 	@rm -rf $(SIGNOFF_ALL_DIR); mkdir -p $(SIGNOFF_ALL_DIR); \
 	summary=$(SIGNOFF_ALL_DIR)/signoff.log; \
 	passed=0; open=0; failed=""; rows=""; verdicts=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	$(if $(SIGNOFF_FROM),echo "=== started at $(SIGNOFF_FROM), on the databases already in $(BUILD)" | tee -a $$summary;) \
+	for step in $(SIGNOFF_RUN_STEPS); do \
 	  log=$(SIGNOFF_ALL_DIR)/$$step.log; \
 	  echo "=== $$step ($$log)" | tee -a $$summary; \
 	  start=$$SECONDS; \

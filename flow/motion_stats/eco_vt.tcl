@@ -1,0 +1,26 @@
+# VT ECO STAGE
+# Reads the routed database that the flow keeps (5_3_fillcell.odb), swaps cells on the paths under the setup margin
+# at the slow corner to a faster Vt flavour, and writes 5_route.odb, from which the finishing stage runs again.
+# No wire changes, so the router does not run.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FLOW_LIB)/eco.tcl
+source $::env(FLOW_LIB)/eco_vt.tcl
+
+# EXTRACTION
+# A session of its own, which writes the SPEF and not the database.
+if {$::env(ECO_STEP) eq "extract"} {
+    eco_extract 5_4_eco_vt_before
+    exit
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(MOTION_STATS_SDC)
+set_propagated_clock [all_clocks]
+eco_read_spef 5_4_eco_vt_before
+eco_report
+
+eco_vt_swap $::env(ECO_SETUP_MARGIN) 3
+eco_report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
