@@ -39,7 +39,7 @@ signoff:
 	@rm -rf $(SIGNOFF_ALL_DIR); mkdir -p $(SIGNOFF_ALL_DIR); \
 	summary=$(SIGNOFF_ALL_DIR)/signoff.log; \
 	passed=0; open=0; failed=""; rows=""; verdicts=""; \
-	$(if $(SIGNOFF_FROM),echo "=== started at $(SIGNOFF_FROM), on the databases already in $(BUILD)" | tee -a $$summary;) \
+	$(if $(SIGNOFF_FROM),echo "=== started at $(SIGNOFF_FROM) on the databases already in $(BUILD)" | tee -a $$summary;) \
 	for step in $(SIGNOFF_RUN_STEPS); do \
 	  log=$(SIGNOFF_ALL_DIR)/$$step.log; \
 	  echo "=== $$step ($$log)" | tee -a $$summary; \

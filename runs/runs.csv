@@ -56,3 +56,6 @@ final,sad_partition,9,d0c9006,28.13,0,11.40,0,4,4339.4,,routed ECO round 2 (nets
 grt,motion_stats,12,d0c9006,1.03,0,9.26,0,,,,run 11's tree database; u_ring wire delay derated 1.6 in global-route repair; 465 endpoints repaired; run 11's worst endpoints +67.1 and +45.7 ps without the derate
 route,motion_stats,12,d0c9006,,,,,0,,,0 markers (45.1 min)
 final,motion_stats,12,d0c9006,10.22,0,1.79,0,0,4515.3,,sign-off of route run 12 with the partition's ECO views; SIGNOFF OPEN (28 passed; levels open on the partition's routing row); IR 1.32%/1.34%/0.15%; power 278.8 mW; clock slew 25.2 ps
+grt,sad_partition,6,c449384,11.47,0,15.00,0,,,,make signoff --release; flow figures with the flow-only 20 ps minimum delay from gated to free registers; 1717 hold buffers at the tree stage and 166 at global route
+route,sad_partition,6,c449384,,,,,0,,,147088 um of wire; 0 markers after 6 optimization iterations (29.3 min)
+final,sad_partition,10,c449384,31.67,0,9.63,0,0,4333.5,,make signoff --release from a clean checkout (partition route run 6); SIGNOFF PASS (29 passed) with the release bars; worst hold free to free; IR 0.60%; power 50.47 mW
