@@ -51,8 +51,9 @@ signoff:
 	    signoff-run-*) \
 	      verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$log | tail -n 1); \
 	      verdicts="$$verdicts$${verdicts:+\n}signoff/$${step#signoff-run-}.toml: $${verdict:-no verdict line, exit $$rc}"; \
-	      [ $$rc -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ] && status=PASS; \
-	      [ $$rc -eq 0 ] && [ "$$verdict" = "SIGNOFF OPEN" ] && status=OPEN;; \
+	      if [ $$rc -eq 0 ]; then \
+	        case "$$verdict" in "SIGNOFF PASS "*) status=PASS;; "SIGNOFF OPEN "*) status=OPEN;; esac; \
+	      fi;; \
 	    *) [ $$rc -eq 0 ] && status=PASS;; \
 	  esac; \
 	  case $$status in \
@@ -70,3 +71,19 @@ signoff:
 	  printf '%b\n' "$$verdicts"; \
 	} | tee -a $$summary; \
 	[ -z "$$failed" ]
+
+# The tally on three stand-in steps (tests/signoff_tally/fake_steps.mk): it must count one pass, one open run and
+# one failure, and make signoff must fail. Until commit a47e09c the tally compared the whole verdict line with
+# "SIGNOFF PASS" and so counted every passing run as failed.
+.PHONY: signoff-tally-test
+signoff-tally-test:
+	@rm -rf $(BUILD)/signoff_tally; mkdir -p $(BUILD)/signoff_tally; \
+	if MAKEFILES=$(CURDIR)/tests/signoff_tally/fake_steps.mk $(MAKE) --no-print-directory signoff \
+	    SIGNOFF_ALL_DIR=$(BUILD)/signoff_tally \
+	    SIGNOFF_STEPS="signoff-run-fakepass signoff-run-fakeopen signoff-run-fakefail" > $(BUILD)/signoff_tally/make.log 2>&1; then \
+	  echo "signoff-tally-test: make signoff passed with a failing step"; exit 1; fi; \
+	for row in "signoff-run-fakepass +PASS" "signoff-run-fakeopen +OPEN" "signoff-run-fakefail +FAIL" \
+	    "1 passed, 1 open, 1 failed: signoff-run-fakefail"; do \
+	  grep -q -E "^$$row" $(BUILD)/signoff_tally/signoff.log || { echo "signoff-tally-test: no line '$$row'"; exit 1; }; \
+	done; \
+	echo "signoff-tally-test: pass, open and failure counted as such"
