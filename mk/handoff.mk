@@ -14,10 +14,10 @@ HANDOFF_SIGNOFF_sad_partition ?= $(BUILD)/signoff/sad_partition
 HANDOFF_SIGNOFF_motion_stats ?= $(BUILD)/signoff/motion_stats
 
 # Names of those runs in runs/, for the manifests. They change with every routed database that is handed off.
-HANDOFF_RUN_sad_partition ?= partition route run 3
-HANDOFF_RUN_motion_stats ?= top route run 9
-HANDOFF_SIGNOFF_RUN_sad_partition ?= partition sign-off run 6
-HANDOFF_SIGNOFF_RUN_motion_stats ?= top sign-off run 4
+HANDOFF_RUN_sad_partition ?= partition route run 6
+HANDOFF_RUN_motion_stats ?= top route run 13 with its Vt ECO
+HANDOFF_SIGNOFF_RUN_sad_partition ?= partition sign-off run 10
+HANDOFF_SIGNOFF_RUN_motion_stats ?= top sign-off run 8
 
 # The top's timing views are written against the partition views that its flow and sign-off read.
 HANDOFF_PARTITION_VIEWS ?= $(BUILD)/flow/sad_partition/abstract
