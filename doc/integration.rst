@@ -5,10 +5,10 @@ Integration notes
 ``sad_partition``, the droop and temperature sensor and 8 SRAMs of its own. The SoC places it twice, once per ISP
 pipe. Each placement is complete, with its own sensor and its own VDDS bump pair.
 
-These notes describe the block as built in top route run 9, with the partition of partition route run 3. The
-partition is signed off (partition sign-off run 6, SIGNOFF PASS). The top is not: top sign-off run 4 fails on the
-items under Open items below, and so does flat timing. Every figure names the run it comes from. The runs are
-recorded in the project's run table and run records.
+These notes describe the block as built in top route run 13 after its Vt ECO, with the partition of partition
+route run 6. Both levels are signed off with the release bars: partition sign-off run 10 and top sign-off run 8
+end in SIGNOFF PASS, and flat timing of both levels together passes (make signoff run 3). Every figure names the
+run it comes from. The runs are recorded in the project's run table and run records.
 
 Outline and placement
 ---------------------
@@ -22,21 +22,21 @@ Outline and placement
      - run
    * - die
      - 362.664 x 278.91 um, core 1.08 to 361.584 um by 1.08 to 277.83 um, fixed at RTL freeze (commit 9bd71c6)
-     - top route run 9
+     - top route run 13
    * - partition
      - 100.449 um square, core 1.026 to 99.414 um by 1.08 to 99.36 um
-     - partition route run 3
+     - partition route run 6
    * - partition copies
      - ``u_sad0`` R0 at (148.32, 33.072), ``u_sad1`` MY at (260.679, 33.072), ``u_sad2`` MX at (148.32,
        145.431), ``u_sad3`` R180 at (260.679, 145.431); channels 11.91 um
-     - top route run 9, ``make check-targets``
+     - top route run 13, ``make check-targets``
    * - sensor
      - 10 x 8 um at (249.685, 135.456), pins facing west, 4 um halo, M1 to M5 blocked over it; 2.14 to 2.21 um
        from the four copies
-     - top route run 9, ``make check-targets``
+     - top route run 13, ``make check-targets``
    * - layers
      - signals M1 to M7, supply mesh M8 and M9; the partitions use M1 to M6
-     - top route run 9
+     - top route run 13
    * - LEF
      - pins on M4 (west and east) and M5 (north and south); obstructions on M1 to M9, so nothing may be routed
        over the block
@@ -92,7 +92,7 @@ layer and span (``timing/motion_stats_budgets.rpt``). The spans, in um along the
      - 65.1 to 185.1, 197.1 to 317.1
      - M5
 
-All figures are from top route run 9. The interface document, section Top ports, gives what each port does.
+All figures are from top route run 13. The interface document, section Top ports, gives what each port does.
 
 Clocks
 ------
@@ -114,30 +114,31 @@ Insertion delay as built, from the pin to the mean of the registers' early and l
      - FF
      - run
    * - ``clk`` at the top's 3,987 registers
-     - 502.2 ps
-     - 385.9 ps
-     - 320.2 ps
-     - top sign-off run 4 (TT), ``make handoff`` on route run 9 (SS, FF)
-   * - ``clk`` at the four partition clock pins
-     - 178 ps
+     - 506.5 ps
+     - 389.7 ps
+     - 323.7 ps
+     - top sign-off run 8 (TT), ``make handoff`` in make signoff run 3 (SS, FF)
+   * - ``clk`` at the four partition clock pins (early to late arrival)
+     - 163.5 to 187.3 ps
      -
-     - 126 ps
-     - ``make handoff`` on route run 9
+     - 116.5 to 132.4 ps
+     - ``make handoff`` in make signoff run 3
    * - ``clk`` inside a partition, pin to its 3,489 registers
-     - 316.5 ps
-     - 237.1 ps
-     - 194.0 ps
-     - partition sign-off run 6
+     - 318.3 ps
+     - 238.7 ps
+     - 195.5 ps
+     - partition sign-off run 10 (TT), ``make handoff`` in make signoff run 3 (SS, FF)
    * - ``hclk`` at the top's 105 registers
-     - 92.0 ps
-     - 69.8 ps
-     - 58.1 ps
-     - top sign-off run 4 (TT), ``make handoff`` on route run 9 (SS, FF)
+     - 91.5 ps
+     - 69.4 ps
+     - 57.7 ps
+     - top sign-off run 8 (TT), ``make handoff`` in make signoff run 3 (SS, FF)
 
-A partition's registers are thus clocked about 495 ps after ``clk`` at SS (178 plus 316.5 ps), 8 ps before the
-top's mean, and at the top's mean at FF (126 plus 194.0 ps). The registers behind the ports are within 31.5 ps of
-their clock's mean at SS at the east port (limit 44.4 ps, top sign-off run 4) and within 6 ps at the west port
-(``make handoff`` on route run 9).
+The partition figures count from its clock pin with the driving cell that its own SDC puts on ``clk``; timed from
+the top's tree, flat timing puts the copies' port registers 30.9 to 32.1 ps before the top's budget reference at SS
+and 5.1 to 6.3 ps before it at FF (``runs/flat_timing_4.rst``), and ``make check-targets`` puts them 37 to 38 ps
+before the top registers facing them (bound 44.4 ps). The top's registers behind each port group are within 21.4
+ps of their clock's mean at SS (limit 44.4 ps, top sign-off run 8).
 
 The port budgets below count from the mean arrival at the registers, not from the pin. The SoC's tree must
 therefore bring ``clk`` to the block's pin about 500 ps (SS) ahead of the SoC registers that drive the west and
@@ -148,8 +149,8 @@ Port budgets
 ------------
 
 The block was closed against these delays outside it, in the functional mode (``constraints/motion_stats_func.sdc``,
-top route run 9). Slack is the block's own worst figure at the port group, from the hand-off timing reports
-(``make handoff`` on route run 9).
+top route run 13 after its Vt ECO). Slack is the block's own worst figure at the port group, from the hand-off
+timing reports (``make handoff`` in make signoff run 3).
 
 .. list-table::
    :header-rows: 1
@@ -165,32 +166,32 @@ top route run 9). Slack is the block's own worst figure at the port group, from 
      - ``pix_data``, ``pix_valid``, ``pix_sof``, ``pix_sol``, ``pix_ready``
      - ``clk``
      - 578 / 0 ps (65% of the period)
-     - +10.5 ps (``pix_data``)
-     - +2.8 ps (``pix_data``)
+     - +18.9 ps (``pix_data``)
+     - +2.5 ps (``pix_data``)
    * - east
      - ``res_data``, ``res_valid``, ``res_ready``
      - ``clk``
      - 400 / 0 ps
-     - +35.5 ps (``res_ready``)
-     - +19.0 ps (``res_ready``)
+     - +54.4 ps (``res_ready``)
+     - +22.6 ps (``res_ready``)
    * - north
      - ``ahb_*``, ``hresetn``, ``irq``
      - ``hclk``
      - 1,250 / 0 ps
-     - +744.7 ps (``ahb_rdata``)
-     - +9.6 ps (``ahb_wdata``)
+     - +741.9 ps (``ahb_rdata``)
+     - +11.0 ps (``ahb_wdata``)
    * - north
      - ``rst_n``
      - ``clk``
      - asynchronous, bounded to 888.9 ps from the pin, no hold check
-     - +794.4 ps
+     - +792.6 ps
      -
    * - south
      - ``scan_in``, ``scan_out``
      - ``clk`` (chains 0 to 9), ``hclk`` (chain 10)
      - 2,000 / 0 ps in shift (40% of 5 ns); 100 / 0 ps in functional mode, where the chains are idle
-     - +2,424.3 ps in shift (``scan_out``)
-     - +25.9 ps in shift (``scan_in``)
+     - +2,370.3 ps in shift (``scan_out``)
+     - +28.7 ps in shift (``scan_in``)
 
 ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode and at 1 in shift. The pixel port's budget
 assumes that the ISP's downscaler drives it unregistered from across the ISP. A registered driver gives the
@@ -206,19 +207,19 @@ fans out to the broadcast queue at the top, and ``array_stop``, which feeds only
 
    * - partition ports
      - budget outside, max / min
-     - the top's share (``make check-targets``, route run 9)
+     - the top's share (``make check-targets`` in make signoff run 3)
    * - ``bcast_data``, ``bcast_kind``, ``bcast_addr``, ``bcast_valid``, ``rslt_ready``, ``rst_n`` (inputs)
      - 444 / 20 ps
-     - at most 392 ps (``bcast_addr``)
+     - at most 386 ps (``bcast_addr``)
    * - ``rslt_data``, ``rslt_valid`` (outputs)
      - 444 / 0 ps
      - at most 391 ps (``rslt_valid``)
    * - ``bcast_ready`` (output)
      - 660 / 0 ps
-     - 616 ps
+     - 463 ps
    * - ``array_stop`` (input)
      - 622 / 20 ps
-     - 155 ps
+     - 191 ps
    * - ``scan_in``, ``scan_out``
      - 2,500 ps in shift
      -
@@ -253,7 +254,7 @@ Scan
   ``scan_mode`` is high for the whole of a scan test.
 * The scan flop has only an inverted output, so a chain with an odd number of flops inverts.
 
-Chain lengths as built, traced and shifted by ``make scan-sim-motion_stats`` on top route run 9 (18,048 flops,
+Chain lengths as built, traced and shifted by ``make scan-sim-motion_stats`` in make signoff run 3 (18,048 flops,
 2,314 shift cycles, all chains pass):
 
 .. list-table::
@@ -289,7 +290,7 @@ Supplies and bump map
 ---------------------
 
 The block takes VDD and VSS from a bump map on M9 and the sensor's VDDS from one dedicated bump. The map is part of
-the hand-off (``motion_stats_bumps.txt``: net, layer and bump centre in um). As built in top route run 9:
+the hand-off (``motion_stats_bumps.txt``: net, layer and bump centre in um). As built in top route run 13:
 
 * One VDD and VSS pair every 40 um in both directions, 62 VDD and 63 VSS bumps. Each VSS bump is 6 um east and
   6 um north of its VDD bump.
@@ -315,19 +316,19 @@ activity comes from a run without cell delays, so every figure here is an estima
      - shift
      - run
    * - VDD and VSS, whole block
-     - 277.7 mW
+     - 278.9 mW
      - not measured
-     - top sign-off run 4
+     - top sign-off run 8
    * - of which each partition
-     - 50.3 mW
+     - 50.5 mW
      - not measured
-     - partition sign-off run 6
+     - partition sign-off run 10
    * - VDDS (sensor)
      - 0.27 mW
      - not measured
-     - top sign-off run 4
+     - top sign-off run 8
 
-The block draws 278.0 mW in all (top sign-off run 4). No power figure exists for shift mode. A scan test toggles
+The block draws 278.9 mW in all (top sign-off run 8). No power figure exists for shift mode. A scan test toggles
 every flop of the block at 200 MHz and should be planned with the SoC's test power budget.
 
 Static IR drop
@@ -348,34 +349,34 @@ sources at the bumps.
      - run
    * - top
      - VDD
-     - 1.32% (9.23 mV, at ``u_sad3``)
+     - 1.32% (9.26 mV, at ``u_sad3``)
      - 2%
-     - top sign-off run 4
+     - top sign-off run 8
    * - top
      - VSS
-     - 1.34% (9.37 mV, at ``u_sad1``)
+     - 1.34% (9.40 mV, at ``u_sad1``)
      - 2%
-     - top sign-off run 4
+     - top sign-off run 8
    * - top
      - VDDS
      - 0.15% (1.05 mV, at the sensor)
      - 2%
-     - top sign-off run 4
+     - top sign-off run 8
    * - partition
      - VDD
-     - 0.86% (6.00 mV)
+     - 0.54% (3.80 mV)
      - 1%
-     - partition sign-off run 6
+     - partition sign-off run 10
    * - partition
      - VSS
-     - 0.57% (3.97 mV)
+     - 0.60% (4.21 mV)
      - 1%
-     - partition sign-off run 6
+     - partition sign-off run 10
    * - bump to partition cells
-     - VDD
-     - 2.18% (9.23 plus 6.00 mV, ``u_sad3``)
+     - VSS
+     - 1.94% (9.40 plus 4.21 mV, ``u_sad1``)
      - 3%
-     - ``make ir-sum`` on route run 9
+     - ``make ir-sum`` in make signoff run 3
 
 Alarm latency
 -------------
@@ -398,15 +399,16 @@ edge is M+4. It is shown three ways:
    * - ``make alarm-latency-gates``
      - 7 alarms of 1 to 40 cycles on each copy: last array edge 3 edges after the rise, first array edge 4 edges
        after the fall; passes on all four copies
-     - the final netlists of top sign-off run 4 and partition sign-off run 6 joined, zero delay
+     - the final netlists of top sign-off run 8 and partition sign-off run 10 joined, zero delay (make signoff
+       run 3)
    * - ``make flat-timing`` (func)
-     - setup at SS: sensor to ``alarm_capture`` +439.9 ps, to ``alarm_stop`` +752.6 ps, to each ``stop_q``
-       +470.5 to +540.3 ps, ``stop_q`` to the gate's enable +391.1 ps; hold at FF: +45.1, +20.9, +42.6 to
-       +75.9 and +196.6 ps
-     - both levels' sign-off netlists and parasitics of route run 9
+     - setup at SS: sensor to ``alarm_capture`` +471.7 ps, ``alarm_capture`` to ``alarm_stop`` +749.9 ps,
+       ``alarm_stop`` to each ``stop_q`` +470.9 to +547.7 ps, ``stop_q`` to the gate's enable +400.0 ps; hold at
+       FF: +31.3, +23.8, +39.4 to +74.5 and +193.8 ps
+     - both levels' sign-off netlists and parasitics (top sign-off run 8, partition sign-off run 10), make
+       signoff run 3
 
-The flat timing run fails elsewhere (see Open items), but every hop of the stop is timed and passes at both
-corners.
+Flat timing passes in every mode and corner, with every hop of the stop timed (``runs/flat_timing_4.rst``).
 
 Hand-off package
 ----------------
@@ -437,16 +439,14 @@ manifests into ``runs/`` once the package still matches them.
 Open items
 ----------
 
-Until the top signs off, these stand against the delivered database (top sign-off run 4 and flat timing on route
-run 9):
+Both levels are signed off (partition sign-off run 10, top sign-off run 8). What stands against the delivered
+database:
 
-* Setup at SS is -37.8 ps on 31 endpoints, from the ring's read select into the broadcast queue.
-* 4 pins exceed the 320 ps slew limit at SS (331.8 ps), 10 at TT and 25 at FF (350.4 ps).
-* 3 clock pins have 63.8 ps of slew at TT (limit 60 ps).
-* 3 router markers remain on M4 at ``rd_out[0]`` of ring SRAMs 1, 2 and 4.
-* Top sign-off run 4 also failed its levels check, because the partition's report predated a change of the top's
-  RTL. Partition sign-off run 6 came after that change.
-* Flat timing fails in func (the setup miss above, and -4.8 ps of hold at FF on 13 pixel inputs) and in shift
-  (-28.7 ps of hold at FF on 584 endpoints inside the copies, part of which comes from the check's own
-  constraints). ``u_ahb/u_temp_sync/meta`` is reported unconstrained in flat timing.
+* The top's hold at FF is +1.6 ps, on a scan input inside ``u_gradient``, and the pixel inputs' setup at SS
+  +18.9 ps (hold +2.5 ps at FF in the hand-off report). An SoC that drives the pixel port later than the 578 ps
+  budget, or earlier than its 0 ps minimum, takes that from the block.
+* ``make signoff`` has not run whole from a clean checkout with the Vt ECO step in it. The databases come from a
+  whole run (make signoff run 2) and the Vt ECO and every later step from a run that started at that step (make
+  signoff run 3).
+* The partition's inputs carry no slew limit in its views; 386 ps was seen at SS in route run 9.
 * No power figure exists for shift mode, and the SRAM powers are estimates.

@@ -125,3 +125,22 @@ What this does not cover
 * Scan mode, which holds the alarm at 0, is not run.
 * The sensor, the SRAMs and the clock gate are behavioural models. The sensor model changes ``alarm`` at its
   clock edge with no delay, in place of its 320 ps valid time.
+
+On the signed-off databases (make signoff run 3)
+------------------------------------------------
+
+``make alarm-latency-gates`` ran again as a step of make signoff run 3 (``runs/signoff_all_2.rst``), on the
+netlists of top sign-off run 8 (top route run 13 after its Vt ECO, MD5 ea17c9c08a7b998c48a6b75daa8cff83) and
+partition sign-off run 10 (partition route run 6, MD5 c5dad182781e09e2705969a92fa78d0c). Every one of the seven
+alarms gave the same counts on every copy, and the step passed::
+
+    u_sad0 alarm  1 cycles: last edge 3 after the rise, first edge 4 after the fall  PASS
+    ...
+    u_sad3 alarm 40 cycles: last edge 3 after the rise, first edge 4 after the fall  PASS
+    u_sad0: 7 alarms, 0 failures  PASS
+    u_sad1: 7 alarms, 0 failures  PASS
+    u_sad2: 7 alarms, 0 failures  PASS
+    u_sad3: 7 alarms, 0 failures  PASS
+    ALARM GATES PASS
+
+Flat timing of the same databases times the three hops and the four gate enables (``runs/flat_timing_4.rst``).

@@ -269,3 +269,35 @@ and the partition after its ECO, each by its make target:
 ``make ir-sum`` also passed, with 0.01 mV at the partitions' pins, on the drop tables of a stopped top sign-off run
 that had read no power for the partitions; the check does not test that the top's analysis carried their currents.
 The hand-off targets were not run on these databases.
+
+Signed-off databases (make signoff run 3)
+-----------------------------------------
+
+Every own check ran again as a step of make signoff run 3 (``runs/signoff_all_2.rst``), on top route run 13 after
+its Vt ECO and partition route run 6, with the netlists and parasitics of top sign-off run 8 and partition
+sign-off run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - pass in every mode and corner: func +18.9 ps setup at SS and +1.6 ps hold at FF, shift +2,370.3 ps and
+       +1.6 ps; alarm hops +400.0 ps or more at SS (``runs/flat_timing_4.rst``)
+   * - ``make scan-sim-sad_partition``, ``make scan-sim-motion_stats``
+     - pass (2 chains, 3,489 flops; 11 chains, 18,048 flops)
+   * - ``make xcheck``, ``make exceptions``, ``make mutants-prove``
+     - pass
+   * - ``make check-targets``
+     - pass; SLVT 0.6% and 17.8%; partition insertion 309 ps; copies' registers 37 to 38 ps before the top
+       registers facing them (bound 44 ps)
+   * - ``make ir-sum``
+     - pass, 1.94% at most; it now also checks that the top's IR run gave each copy the partition's sign-off power
+       (50.47 mW each here), and ``make ir-sum-bad-power`` shows it failing on a copy of the top's IR script with
+       that power set to 0. The top's first IR run of route run 12, which had read no partition report, fails it
+       too (4 failures), where the earlier version passed it.
+   * - ``make alarm-latency-gates``
+     - pass on every copy and alarm (``runs/alarm_latency_gates.rst``)
+   * - ``make handoff``
+     - both packages, manifests in ``runs/handoff_sad_partition.txt`` and ``runs/handoff_motion_stats.txt``

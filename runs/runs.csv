@@ -59,3 +59,6 @@ final,motion_stats,12,d0c9006,10.22,0,1.79,0,0,4515.3,,sign-off of route run 12 
 grt,sad_partition,6,c449384,11.47,0,15.00,0,,,,make signoff --release; flow figures with the flow-only 20 ps minimum delay from gated to free registers; 1717 hold buffers at the tree stage and 166 at global route
 route,sad_partition,6,c449384,,,,,0,,,147088 um of wire; 0 markers after 6 optimization iterations (29.3 min)
 final,sad_partition,10,c449384,31.67,0,9.63,0,0,4333.5,,make signoff --release from a clean checkout (partition route run 6); SIGNOFF PASS (29 passed) with the release bars; worst hold free to free; IR 0.60%; power 50.47 mW
+route,motion_stats,13,c449384,,,,,0,,,make signoff --release on partition route run 6; 370344 um of wire; 0 markers (34.3 min)
+final,motion_stats,13,c449384,-3.86,-6.6,1.61,0,0,4512.2,,top sign-off run 7; SIGNOFF FAIL on setup at SS (2 endpoints; u_scheduler timestamp select to u_merge row_queue); every other check passes; IR 1.32%/1.34%/0.15%; power 278.9 mW
+eco,motion_stats,13,a47e09c,18.90,0,1.61,0,0,4512.2,,Vt ECO on route run 13 (260 cells RVT to LVT; no wire moved); top sign-off run 8 SIGNOFF PASS with the release bars (30 passed); make signoff run 3

@@ -10,31 +10,43 @@ sensor; four copies of the hardened partition `sad_partition` do the search. The
 
 ![Routed top level](runs/motion_stats_route.png)
 
-The picture is the routed top (`motion_stats` route run 12, `make picture-motion_stats`): the ring in two upright
-columns of SRAMs 1.08 um apart, the row buffers at the west pins, the four 100.449 um partitions in a mirrored 2x2
-cluster with the sensor at the channel crossing, and the M8 and M9 mesh.
+The picture is the routed top (`motion_stats` route run 13 after its Vt ECO, `make picture-motion_stats
+PICTURE_DATABASE=6_final.odb`): the ring in two upright columns of SRAMs 1.08 um apart, the row buffers at the west
+pins, the four 100.449 um partitions in a mirrored 2x2 cluster with the sensor at the channel crossing, and the M8
+and M9 mesh. `runs/sad_partition_route.png` draws partition route run 6 by unit.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, and `make signoff` has run whole once, from a
-clean checkout of commit 9f8c536 (`runs/signoff_all_1.rst`): 12 of its 15 steps passed, and both levels' sign-off
-runs and flat timing failed. Two runs on its databases then closed most of what it found:
+**Both levels are signed off with the release bars** (`signoff run --release`): partition sign-off run 10 on
+partition route run 6 and top sign-off run 8 on top route run 13 after its Vt ECO both end in SIGNOFF PASS, and
+every own check passes on them. How they were reached (`runs/signoff_all_2.rst`):
 
-- The partition that `make signoff` built (partition route run 5) missed hold at FF by 0.4 ps on one scan path.
-  The routed ECO (`make eco-sad_partition`) took hold to +11.4 ps with setup at +28.1 ps, but sign-off's routing
-  check finds four corner-spacing markers beside the nets that it routed again, and a second round that routed
-  the nets named in them again left the same four (`runs/sad_partition_eco_1.rst`). They are listed in
-  `signoff/pending`, so partition sign-off run 9 ends in SIGNOFF OPEN.
-- The top's setup miss at SS (-22.3 ps on 12 endpoints in route run 11) came from the ring's read select, whose
-  paths lost about 27 ps between global and detailed routing. Route run 12 routed run 11's tree database again with
-  the ring's wire delay derated in global-route repair, and meets setup at SS and hold at FF
-  (`runs/motion_stats_route_3.rst`). Its sign-off run (top sign-off run 6) ends in SIGNOFF OPEN: 28 checks pass, and only the levels check is open, on the partition's open routing row.
+- `make signoff SIGNOFF_FLAGS=--release` ran whole from a fresh clone of commit c449384 with `build/` an empty
+  link (make signoff run 2). It built partition route run 6, whose hold repair now holds the paths from the
+  array's gated clock branch to its free branch 20 ps over their hold check (`runs/sad_partition_hold_1.rst`), and
+  signed it off (SIGNOFF PASS). It built top route run 13 on that partition, which missed setup at SS by 3.9 ps on
+  two endpoints (`u_scheduler/timestamp_slot[0]` to `u_merge/row_queue[1][24]`), so top sign-off run 7 and flat
+  timing at func SS failed; every other step passed.
+- The Vt ECO stage (`make eco-vt-motion_stats`, now a step of `make signoff` after the top's finishing stage)
+  swaps the cells of every path under 10 ps at SS one Vt flavour faster on the routed database, which moves no
+  wire. On route run 13 it swapped 260 cells from RVT to LVT. `make signoff SIGNOFF_FROM=eco-vt-motion_stats`
+  then ran that step and every later one on run 2's databases, from a checkout of commit a47e09c (make signoff
+  run 3): top sign-off run 8 passes, and so do flat timing and the other own checks.
+- The tally of runs 2 and 3 counted a passing sign-off run as failed (it compared the whole verdict line with
+  `SIGNOFF PASS`); commit ec69294 fixes that, and `make signoff-tally-test`, which CI runs, shows it. The verdict
+  lines themselves are quoted in the record.
+- `make signoff SIGNOFF_FROM=eco-vt-motion_stats SIGNOFF_FLAGS=--release` ran once more, from a checkout of
+  commit f7e5d1c, whose code this commit keeps (the commits after it change only `runs/`, `doc/` and this README),
+  on the same databases (make signoff run 4). Because a file under `tests/` had changed, it ran the partition's sign-off again first
+  (partition sign-off run 11), then the ECO, top sign-off run 9 and the own checks. Both sign-off runs end in
+  SIGNOFF PASS with figures equal to runs 10 and 8; its tally is in the record.
 
-Slew, capacitance, clock slew and the router markers are closed at the top since route run 11. Flat timing,
-corrected so that it defines the array clocks and the port-budget reference as the levels' own sign-off does
-(`runs/flat_timing_3.rst`), passes in every mode and corner on route run 12, with the alarm stop's three hops and
-the four gate enables timed (+389.4 ps or more at SS). On route run 12 the scan shift, four-state, targets, IR
-sum, exception, gate-level alarm and mutant-proof checks pass as well; the hand-off package was not rebuilt on it.
+**Not yet done**: `make signoff` has not run whole from a clean checkout with the Vt ECO step in it (about 3.5
+hours); runs 3 and 4 started at that step on the databases of whole run 2, and no step before it reads a file that
+changed since. Release 1.0 is not tagged, because that whole run at the release commit has not been made. The ECO
+stages that route (`make eco-sad_partition`, `make eco-motion_stats`) are not used: the partition's left four
+corner-spacing markers that the router does not see (`runs/sad_partition_eco_1.rst`), and the top's was never run
+through its router.
 
 **RTL freeze is declared at commit 9bd71c6** (`runs/rtl_freeze.rst`). Since then `rtl/` has not changed, and a
 change to it must come as an ECO. Outlines: the partition is a 100.449 um square (core 1.026 to 99.414 by 1.08 to
@@ -44,56 +56,53 @@ floorplan, are half the period at every port except `bcast_ready` (660 ps for th
 for the top).
 
 Figures come from the runs named in the right-hand column (records in `runs/`, rows in `runs/runs.csv` and
-`runs/signoff.csv`). Route run 11 and partition route run 5 were built by `make signoff` at commit 9f8c536. Route
-run 12 is run 11's tree database routed again at commit d0c9006. The partition ECO ran on partition run 5 with the
-stage of commit 78a5f90. Their sign-off runs and the own checks on them ran from a checkout of commit d0c9006 with
-the ECO files of commit 78a5f90 added. `make signoff` has not run whole on those changes, and its ECO targets are
-not yet among its steps. Records were added up to this commit.
+`runs/signoff.csv`): partition route run 6 and top route run 13 were built by make signoff run 2 at commit
+c449384, the Vt ECO and every sign-off and own check on the top ran in make signoff run 3 at commit a47e09c.
 
 | target (from the requirements) | measured | run |
 |---|---|---|
 | 64 cycles per column group | 384 cycles per block, 6 groups at `SAD_COLUMNS` = 12 | bench workload, every sign-off run |
-| partition cells (22,000 planned, limit 44,000) | 30,994 at synthesis | partition sign-off run 9 |
-| top cells (14,000 planned, limit 28,000) | 30,908 at synthesis, within the size check | top sign-off run 6 |
+| partition cells (22,000 planned, limit 44,000) | 30,994 at synthesis | partition sign-off run 10 |
+| top cells (14,000 planned, limit 28,000) | 30,908 at synthesis, within the size check; 144,805 placed cells over both levels | top sign-off run 8 |
 | bench on RTL, nine runs | all pass | `make sim`, CI, every sign-off run |
-| RTL against the netlists | pass at both levels | partition sign-off run 9, top sign-off run 6 |
-| mutants | pass at both levels; the top's six survivors: five proved equivalent (`make mutants-prove`), and mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs, `runs/motion_stats_mutants.rst` |
-| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs, CI |
-| partition setup and hold, extracted, both modes, SS and FF | +28.1 ps setup, +11.4 ps hold after the ECO (-0.4 ps hold before it, partition sign-off run 7) | partition sign-off run 9 |
-| top setup and hold, extracted, both modes, SS and FF | +10.2 ps setup at SS (pixel inputs), +1.8 ps hold at FF (pixel inputs) | top sign-off run 6 on route run 12 |
-| flat timing across both levels | pass: func +10.2 ps setup at SS and +1.8 ps hold at FF (pixel inputs), shift +1.8 ps hold at FF | `make flat-timing` on route run 12 |
-| alarm stop in flat timing | three hops and the four gate enables timed, +389.4 ps or more at SS | `make flat-timing` on route run 12 |
-| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy | `make alarm-latency-gates` on route run 12 |
-| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 9 |
-| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 6 |
-| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS) | `make ir-sum` |
-| slew and capacitance | partition pass; top pass, worst 264.0 ps of 320 at SS and 11.3 fF of 15 | sign-off runs |
-| clock slew, 60 ps at TT | partition pass; top 25.2 ps | sign-off runs |
-| port-register skew (5% of the period) | top 10.4 ps against 44.4 ps | top sign-off run 6 |
-| DRC and LVS | pass at both levels (the top on the flat GDS) | sign-off runs |
-| router markers | top 0; partition 0 from the router, **4 corner-spacing markers** in sign-off's routing check after the ECO | sign-off runs |
-| power on the workload | 278.8 mW (each partition 50.4 mW) | sign-off runs |
-| SLVT at most 28% | partition 0.6%, top 17.7% | `make check-targets` on route run 12 |
+| RTL against the netlists | pass at both levels | partition sign-off run 10, top sign-off run 8 |
+| mutants (release bars) | partition 27 of 30 and 17 of 20 by its bench (the top bench's nine tests), which is what a release counts, 29 and 19 with the unit bench added; top 28 of 30 and 16 of 20; the top's six earlier survivors: five proved equivalent (`make mutants-prove`), mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs 10 and 8, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
+| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 10 and 8 |
+| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 10 |
+| top setup and hold, extracted, both modes, SS and FF | +18.9 ps setup at SS (pixel inputs), +1.6 ps hold at FF (`u_gradient` scan input) | top sign-off run 8 |
+| flat timing across both levels | pass in func and shift: +18.9 ps setup at SS and +1.6 ps hold at FF (func), +2,370.3 and +1.6 ps (shift); out of the copies +4.2 ps of hold and more | `make flat-timing`, make signoff run 3 |
+| alarm stop in flat timing | the three hops and the four gate enables timed: +400.0 ps or more of setup at SS, +23.8 ps or more of hold at FF | `make flat-timing`, make signoff run 3 |
+| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates`, make signoff run 3 |
+| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 10 |
+| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 8 |
+| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum`, make signoff run 3 |
+| slew and capacitance | partition pass; top pass, worst 264.3 ps of 320 at SS and 10.2 fF of 15 | sign-off runs 10 and 8 |
+| clock slew, 60 ps at TT | partition 23.3 ps; top 23.9 ps | sign-off runs 10 and 8 |
+| port-register skew (5% of the period) | partition 24.9 ps, top 21.4 ps, against 44.4 ps | sign-off runs 10 and 8 |
+| DRC and LVS | pass at both levels (the top on the flat GDS) | sign-off runs 10 and 8 |
+| router markers | 0 at both levels | sign-off runs 10 and 8 |
+| power on the workload | 278.9 mW (each partition 50.5 mW) | sign-off runs 8 and 10 |
+| SLVT at most 28% | partition 0.6%, top 17.8% | `make check-targets`, make signoff run 3 |
 | partition square at 54% | 100.449 um square, 54.25% at the start | `make check-targets` |
 | channels at most 12 um | 11.91 um | `make check-targets` |
 | sensor within 20 um of each partition, 4 um halo, M1-M5 blockage | 2.14 to 2.21 um, halo and blockage present | `make check-targets` |
-| port-register clocks across the levels (5% of the period) | copies' registers 41 to 42 ps before the top registers facing them, bound 44 ps | `make check-targets` on route run 12 |
-| scan shift through every chain | partition 2 chains, top 11 chains (18,048 flops) pass | `make scan-sim-LEVEL` on route run 12 |
+| port-register clocks across the levels (5% of the period) | copies' registers 37 to 38 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets`, make signoff run 3 |
+| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 3 |
 | no unknown control output after reset | pass | `make xcheck` |
 
-Open: the partition's four corner-spacing markers after the ECO (in `signoff/pending`), and with them the top's
-levels check; `make signoff` once more from a clean checkout with the ECO stages and the global-route derate in
-it, which the requirements' definition of signed off needs. The hand-off package and the integration notes
-(`doc/integration.rst`) still carry the figures of route run 9, and release 1.0 has not been made.
-
-Noticed and not acted on: the partition's clock reaches its port registers about 305 ps after its pin at SS (345 ps
-counted with the buffer that its own SDC puts on `clk`), and a tree trial cut it by 97 ps at global route
-(`runs/sad_partition_cts_1.rst`), but it needs both levels built again and is not in the flow. The top's
-`PARTITION_INSERTION` of 345 ps still counts that buffer, so the copies' registers sit 41 to 42 ps before the top
-registers facing them, inside the 44 ps bound but close to it. The top's SDC bounds the sensor's asynchronous pins
-with a `set_max_delay` that sign-off drops, because the sensor's views have no arc to those pins; flat timing
-applies it again. In route run 9 the partitions' inputs saw up to 386 ps of slew at SS, which no limit covers,
-since the partition's views carry no `max_transition`; route run 12 was not measured for it.
+Noticed and not acted on: the top's hold at FF is +1.6 ps, on a scan input inside `u_gradient`, and its setup
+at SS +18.9 ps at the pixel inputs, which leaves little room for a change at the top. The partition's clock
+reaches its port registers about 305 ps after its pin at SS (328 ps counted with the buffer that its own SDC puts
+on `clk`), and a tree trial cut it by 97 ps at global route (`runs/sad_partition_cts_1.rst`), but it needs both
+levels built again and is not in the flow. The Vt ECO's own extraction read the top's setup 17 ps worse than
+sign-off did (-20.7 against -3.9 ps), so its 10 ps margin left 18.9 ps at sign-off. The top's SDC bounds the
+sensor's asynchronous pins with a `set_max_delay` that sign-off drops, because the sensor's views have no arc to
+those pins; flat timing applies it again. The partition's inputs are not slew-limited by its views (386 ps seen in
+route run 9). Two partition mutants survive every bench (`runs/sad_partition_mutants.rst`), without a test or a
+proof. The hand-off package of make signoff run 3 carries the run names of commit a47e09c; the manifests in `runs/`
+come from `make handoff` run again in that checkout with the names of commit f7e5d1c on its command line. The
+recorded figures in `runs/signoff.csv` were renewed from runs 10 and 8 for the checks slack, power, placement and
+parasitics; the wire lengths there are still those of partition sign-off run 9 and top sign-off run 6 (within 0.1%).
 
 ## Layout of the repository
 
@@ -132,6 +141,7 @@ is built; it may be a link to a cache folder.
 | `make abstract-sad_partition` | the partition to GDS (six threads), then its LEF and its Liberty, one corner a session |
 | `make gds-motion_stats` | the top to GDS (eight threads), on the partition's views |
 | `make eco-sad_partition`, `make eco-motion_stats` | the routed ECO of a level (extraction, repair of slew, setup and hold, routing of the changed nets with every other net held), then fill, final report and GDS; `ECO_REROUTE` names a sign-off routing report whose nets the partition's ECO routes again |
+| `make eco-vt-motion_stats` | the top's Vt ECO on the routed database: every path under 10 ps at SS one Vt flavour faster, no wire moved, then fill, final report and GDS; a step of `make signoff` |
 | `make picture-motion_stats`, `make picture-sad_partition` | the layout pictures in `runs/` |
 | `make bump-sources` | rewrite `signoff/motion_stats.power.toml` from the top floorplan's bump map |
 | `make flat-gds` | the flat GDS, with the partition's layout in each copy and the sensor and SRAMs as black boxes |
@@ -141,9 +151,9 @@ is built; it may be a link to a cache folder.
 | `make alarm-latency-gates` | the alarm's stop and release edges counted on the final netlists of both levels joined |
 | `make mutants-prove` | the equivalence proofs of the top's surviving mutants; an undecided proof fails |
 | `make check-targets` | the targets that `signoff` does not measure (SLVT share, start utilization, channels, sensor distance and halo, port-register clocks and port budgets across the levels) |
-| `make ir-sum` | the top's drop at each partition's supply pins plus the partition's own drop, against 3% |
+| `make ir-sum` | the top's drop at each partition's supply pins plus the partition's own drop, against 3%; fails when the top's IR run did not carry each copy at the partition's sign-off power (`make ir-sum-bad-power`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF and SDC of each level, timing reports, budgets, flat timing logs and the flat GDS under `build/handoff/`, with a checked manifest |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; about four hours |
+| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 3 h 20 min in make signoff run 2. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally |
 
 Each own check has a `-bad` target that feeds it a broken input and passes only when the check fails for the
 right reason. The CI entry point is `.ci/run`, which calls `make test`.
