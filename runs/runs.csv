@@ -62,3 +62,5 @@ final,sad_partition,10,c449384,31.67,0,9.63,0,0,4333.5,,make signoff --release f
 route,motion_stats,13,c449384,,,,,0,,,make signoff --release on partition route run 6; 370344 um of wire; 0 markers (34.3 min)
 final,motion_stats,13,c449384,-3.86,-6.6,1.61,0,0,4512.2,,top sign-off run 7; SIGNOFF FAIL on setup at SS (2 endpoints; u_scheduler timestamp select to u_merge row_queue); every other check passes; IR 1.32%/1.34%/0.15%; power 278.9 mW
 eco,motion_stats,13,a47e09c,18.90,0,1.61,0,0,4512.2,,Vt ECO on route run 13 (260 cells RVT to LVT; no wire moved); top sign-off run 8 SIGNOFF PASS with the release bars (30 passed); make signoff run 3
+final,sad_partition,11,f7e5d1c,31.67,0,9.63,0,0,4333.5,,make signoff run 4 (SIGNOFF_FROM=eco-vt-motion_stats) ran it again before the top; SIGNOFF PASS with the release bars; every figure equal to run 10
+eco,motion_stats,13,f7e5d1c,18.90,0,1.61,0,0,4512.2,,make signoff run 4; Vt ECO repeated on route run 13; top sign-off run 9 SIGNOFF PASS with the release bars; every figure equal to run 8; 14 steps passed

@@ -113,4 +113,35 @@ What is not shown
 
 - ``make signoff`` has not run whole from a clean checkout with the Vt ECO step in it. Run 3 started at that step
   on run 2's databases, which is what ``SIGNOFF_FROM`` is for; the steps before it read nothing that changed.
-RUN4
+
+Run 4: the same from the code of the final commit
+-------------------------------------------------
+
+``make signoff SIGNOFF_FROM=eco-vt-motion_stats SIGNOFF_FLAGS=--release`` ran once more, from a checkout of commit
+f7e5d1c with run 3's databases copied with their dates into a third cache folder (make signoff run 4, 16:28 to
+17:57). Commit f7e5d1c holds the tally fix and the hand-off run names; the commits after it change only
+``runs/``, ``doc/`` and the README. A file under ``tests/`` (the tally test's stand-in steps) was newer than the
+partition's report, so the top's sign-off step first ran the partition's sign-off again (partition sign-off run
+11, ``SIGNOFF PASS sad_partition: 29 passed``), then top sign-off run 9. The summary log ended::
+
+    === tally
+    eco-vt-motion_stats          PASS     382 s
+    flat-gds                     PASS      15 s
+    signoff-run-motion_stats     PASS    2882 s
+    flat-timing                  PASS     801 s
+    scan-sim-sad_partition       PASS      64 s
+    scan-sim-motion_stats        PASS     258 s
+    xcheck                       PASS       6 s
+    check-targets                PASS      88 s
+    ir-sum                       PASS       1 s
+    exceptions                   PASS      45 s
+    alarm-latency-gates          PASS      53 s
+    mutants-prove                PASS      88 s
+    handoff-sad_partition        PASS     187 s
+    handoff-motion_stats         PASS     258 s
+    14 passed, 0 open, 0 failed
+    signoff/motion_stats.toml: SIGNOFF PASS motion_stats: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both sign-off runs gave the same figures as partition sign-off run 10 and top sign-off run 8 (every figure in
+their reports equal), and every own check passed again. This is the run whose summary belongs to the code of the
+final commit; like run 3, it started at the Vt ECO step on the databases of whole run 2.
