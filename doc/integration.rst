@@ -10,6 +10,14 @@ route run 6. Both levels are signed off with the release bars: partition sign-of
 end in SIGNOFF PASS, and flat timing of both levels together passes (make signoff run 3). Every figure names the
 run it comes from. The runs are recorded in the project's run table and run records.
 
+Release 1.0 was built and signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 3c38702 (make signoff run 5, 17 of 17 steps passed). It built partition route run 7 and top route run 14
+with its Vt ECO, whose routed databases are equal byte for byte to partition route run 6 and top route run 13
+after its Vt ECO; partition sign-off run 12 and top sign-off run 10 gave every figure of runs 10 and 8, and its own
+checks gave the same figures as make signoff run 3. The figures below therefore hold for the released database
+under either run name. The package that integration takes is that run's ``make handoff`` (manifests in the
+project's run records, run names 7, 14, 12 and 10).
+
 Outline and placement
 ---------------------
 
@@ -439,14 +447,12 @@ manifests into ``runs/`` once the package still matches them.
 Open items
 ----------
 
-Both levels are signed off (partition sign-off run 10, top sign-off run 8). What stands against the delivered
+Both levels are signed off (partition sign-off run 10, top sign-off run 8, and again in the release run as runs 12
+and 10). What stands against the delivered
 database:
 
 * The top's hold at FF is +1.6 ps, on a scan input inside ``u_gradient``, and the pixel inputs' setup at SS
   +18.9 ps (hold +2.5 ps at FF in the hand-off report). An SoC that drives the pixel port later than the 578 ps
   budget, or earlier than its 0 ps minimum, takes that from the block.
-* ``make signoff`` has not run whole from a clean checkout with the Vt ECO step in it. The databases come from a
-  whole run (make signoff run 2) and the Vt ECO and every later step from a run that started at that step (make
-  signoff run 3).
 * The partition's inputs carry no slew limit in its views; 386 ps was seen at SS in route run 9.
 * No power figure exists for shift mode, and the SRAM powers are estimates.

@@ -58,3 +58,11 @@ The alarm stop, every hop timed, setup at SS and hold at FF:
      - +193.8 to +193.9
 
 The hand-off package holds the full reports of the four sessions under ``flat_timing/``.
+
+In the release run (make signoff run 5)
+---------------------------------------
+
+The step ran again in make signoff run 5 from a clean checkout of commit 3c38702 (``runs/signoff_all_3.rst``), on
+top route run 14 after its Vt ECO and partition route run 7, whose databases and final netlists are equal byte for
+byte to those above, with the netlists and parasitics of top sign-off run 10 and partition sign-off run 12. It
+passed, and its figures and verdict lines are the same as above (times apart).

@@ -301,3 +301,13 @@ sign-off run 10:
      - pass on every copy and alarm (``runs/alarm_latency_gates.rst``)
    * - ``make handoff``
      - both packages, manifests in ``runs/handoff_sad_partition.txt`` and ``runs/handoff_motion_stats.txt``
+
+In the release run (make signoff run 5)
+---------------------------------------
+
+Every own check ran again in make signoff run 5 from a clean checkout of commit 3c38702 (``runs/signoff_all_3.rst``),
+on top route run 14 after its Vt ECO and partition route run 7, whose databases and final netlists are equal byte
+for byte to those above, with the netlists and parasitics of top sign-off run 10 and partition sign-off run 12.
+Every one passed. The logs of flat timing, both scan shifts, the four-state run, the targets, the summed drop, the
+exception checks, the alarm stop on the netlists and the mutant proofs were compared with those of make signoff
+run 4: they are the same apart from times. The hand-off of both levels passed and its manifests are in ``runs/``.

@@ -64,3 +64,7 @@ final,motion_stats,13,c449384,-3.86,-6.6,1.61,0,0,4512.2,,top sign-off run 7; SI
 eco,motion_stats,13,a47e09c,18.90,0,1.61,0,0,4512.2,,Vt ECO on route run 13 (260 cells RVT to LVT; no wire moved); top sign-off run 8 SIGNOFF PASS with the release bars (30 passed); make signoff run 3
 final,sad_partition,11,f7e5d1c,31.67,0,9.63,0,0,4333.5,,make signoff run 4 (SIGNOFF_FROM=eco-vt-motion_stats) ran it again before the top; SIGNOFF PASS with the release bars; every figure equal to run 10
 eco,motion_stats,13,f7e5d1c,18.90,0,1.61,0,0,4512.2,,make signoff run 4; Vt ECO repeated on route run 13; top sign-off run 9 SIGNOFF PASS with the release bars; every figure equal to run 8; 14 steps passed
+route,sad_partition,7,3c38702,,,,,0,,,make signoff run 5 (release run) from a clean checkout; 6_final.odb equal byte for byte to partition route run 6 (same sha256); 147088 um of wire; 0 markers (29.7 min)
+final,sad_partition,12,3c38702,31.67,0,9.63,0,0,4333.5,,make signoff run 5 on partition route run 7; SIGNOFF PASS (29 passed) with the release bars; every figure equal to run 10 but the bench's wall time
+route,motion_stats,14,3c38702,,,,,0,,,make signoff run 5 on partition route run 7; 370344 um of wire; 0 markers (39.2 min)
+eco,motion_stats,14,3c38702,18.90,0,1.61,0,0,4512.2,,make signoff run 5; Vt ECO on route run 14 (the same 260 cells RVT to LVT); 6_final.odb equal byte for byte to route run 13 after its Vt ECO; top sign-off run 10 SIGNOFF PASS with the release bars (30 passed); 17 of 17 steps passed

@@ -14,7 +14,7 @@ motion_stats,power_mw,278.947
 motion_stats,setup_slack_ns,0.018902
 motion_stats,synth_cells,30908
 motion_stats,timed_endpoints,20389
-motion_stats,wire_length_um,369959
+motion_stats,wire_length_um,370344
 sad_partition,bench_column_groups,6
 sad_partition,bench_cycles_per_block,384
 sad_partition,cell_area_um2,4333.47
@@ -28,4 +28,4 @@ sad_partition,power_mw,50.473
 sad_partition,setup_slack_ns,0.031669
 sad_partition,synth_cells,30994
 sad_partition,timed_endpoints,14670
-sad_partition,wire_length_um,147171
+sad_partition,wire_length_um,147088

@@ -13,40 +13,38 @@ sensor; four copies of the hardened partition `sad_partition` do the search. The
 The picture is the routed top (`motion_stats` route run 13 after its Vt ECO, `make picture-motion_stats
 PICTURE_DATABASE=6_final.odb`): the ring in two upright columns of SRAMs 1.08 um apart, the row buffers at the west
 pins, the four 100.449 um partitions in a mirrored 2x2 cluster with the sensor at the channel crossing, and the M8
-and M9 mesh. `runs/sad_partition_route.png` draws partition route run 6 by unit.
+and M9 mesh. `runs/sad_partition_route.png` draws partition route run 6 by unit. Both databases are equal byte
+for byte to the released ones (top route run 14 after its Vt ECO, partition route run 7).
 
 ## Status
 
-**Both levels are signed off with the release bars** (`signoff run --release`): partition sign-off run 10 on
-partition route run 6 and top sign-off run 8 on top route run 13 after its Vt ECO both end in SIGNOFF PASS, and
-every own check passes on them. How they were reached (`runs/signoff_all_2.rst`):
+**Release 1.0 (tag `v1.0`): both levels are signed off with the release bars from one `make signoff` run on a
+clean checkout.** `make signoff SIGNOFF_FLAGS=--release` ran whole from a fresh clone of commit 3c38702, with
+`build/` an empty link and an empty `HOME` (make signoff run 5, 3 h 08 min, `runs/signoff_all_3.rst`). It built
+partition route run 7 and top route run 14 with its Vt ECO, and all 17 steps passed: partition sign-off run 12
+and top sign-off run 10 both end in SIGNOFF PASS (29 and 30 checks passed), and flat timing, scan shift, the
+four-state run, the targets, the summed IR drop, the exception checks, the alarm stop on the final netlists, the
+mutant proofs and the hand-off of both levels pass. The tag `v1.0` is on the commit that records that run; it
+differs from commit 3c38702 only in `runs/`, `doc/` and this README.
 
-- `make signoff SIGNOFF_FLAGS=--release` ran whole from a fresh clone of commit c449384 with `build/` an empty
-  link (make signoff run 2). It built partition route run 6, whose hold repair now holds the paths from the
-  array's gated clock branch to its free branch 20 ps over their hold check (`runs/sad_partition_hold_1.rst`), and
-  signed it off (SIGNOFF PASS). It built top route run 13 on that partition, which missed setup at SS by 3.9 ps on
-  two endpoints (`u_scheduler/timestamp_slot[0]` to `u_merge/row_queue[1][24]`), so top sign-off run 7 and flat
-  timing at func SS failed; every other step passed.
-- The Vt ECO stage (`make eco-vt-motion_stats`, now a step of `make signoff` after the top's finishing stage)
-  swaps the cells of every path under 10 ps at SS one Vt flavour faster on the routed database, which moves no
-  wire. On route run 13 it swapped 260 cells from RVT to LVT. `make signoff SIGNOFF_FROM=eco-vt-motion_stats`
-  then ran that step and every later one on run 2's databases, from a checkout of commit a47e09c (make signoff
-  run 3): top sign-off run 8 passes, and so do flat timing and the other own checks.
-- The tally of runs 2 and 3 counted a passing sign-off run as failed (it compared the whole verdict line with
-  `SIGNOFF PASS`); commit ec69294 fixes that, and `make signoff-tally-test`, which CI runs, shows it. The verdict
-  lines themselves are quoted in the record.
-- `make signoff SIGNOFF_FROM=eco-vt-motion_stats SIGNOFF_FLAGS=--release` ran once more, from a checkout of
-  commit f7e5d1c, whose code this commit keeps (the commits after it change only `runs/`, `doc/` and this README),
-  on the same databases (make signoff run 4). Because a file under `tests/` had changed, it ran the partition's sign-off again first
-  (partition sign-off run 11), then the ECO, top sign-off run 9 and the own checks. Both sign-off runs end in
-  SIGNOFF PASS with figures equal to runs 10 and 8; its tally is in the record.
+The run repeats the earlier ones exactly: both routed databases are equal byte for byte to those of make signoff
+runs 2 to 4 (partition route run 6, top route run 13 after its Vt ECO), and every sign-off figure equals those of
+partition sign-off run 10 and top sign-off run 8 except the bench's wall time. How the design got there:
 
-**Not yet done**: `make signoff` has not run whole from a clean checkout with the Vt ECO step in it (about 3.5
-hours); runs 3 and 4 started at that step on the databases of whole run 2, and no step before it reads a file that
-changed since. Release 1.0 is not tagged, because that whole run at the release commit has not been made. The ECO
-stages that route (`make eco-sad_partition`, `make eco-motion_stats`) are not used: the partition's left four
-corner-spacing markers that the router does not see (`runs/sad_partition_eco_1.rst`), and the top's was never run
-through its router.
+- make signoff run 2 (commit c449384, `runs/signoff_all_2.rst`) built partition route run 6, whose hold repair holds
+  the paths from the array's gated clock branch to its free branch 20 ps over their hold check
+  (`runs/sad_partition_hold_1.rst`), and signed it off; top route run 13 missed setup at SS by 3.9 ps on two
+  endpoints (`u_scheduler/timestamp_slot[0]` to `u_merge/row_queue[1][24]`).
+- The Vt ECO stage (`make eco-vt-motion_stats`, a step of `make signoff` after the top's finishing stage) swaps the
+  cells of every path under 10 ps at SS one Vt flavour faster on the routed database, which moves no wire. On
+  route run 13 (and run 14) it swaps 260 cells from RVT to LVT; make signoff runs 3 and 4 ran it and every later
+  step on run 2's databases and passed.
+- The tally of runs 2 and 3 counted a passing sign-off run as failed; commit ec69294 fixes that, and
+  `make signoff-tally-test`, which CI runs, shows it.
+
+**Not used**: the ECO stages that route (`make eco-sad_partition`, `make eco-motion_stats`): the partition's left
+four corner-spacing markers that the router does not see (`runs/sad_partition_eco_1.rst`), and the top's was never
+run through its router. No level needs them.
 
 **RTL freeze is declared at commit 9bd71c6** (`runs/rtl_freeze.rst`). Since then `rtl/` has not changed, and a
 change to it must come as an ECO. Outlines: the partition is a 100.449 um square (core 1.026 to 99.414 by 1.08 to
@@ -56,38 +54,38 @@ floorplan, are half the period at every port except `bcast_ready` (660 ps for th
 for the top).
 
 Figures come from the runs named in the right-hand column (records in `runs/`, rows in `runs/runs.csv` and
-`runs/signoff.csv`): partition route run 6 and top route run 13 were built by make signoff run 2 at commit
-c449384, the Vt ECO and every sign-off and own check on the top ran in make signoff run 3 at commit a47e09c.
+`runs/signoff.csv`), all of make signoff run 5 at commit 3c38702: partition route run 7, partition sign-off run
+12, top route run 14 after its Vt ECO, top sign-off run 10 and the own checks of that run.
 
 | target (from the requirements) | measured | run |
 |---|---|---|
 | 64 cycles per column group | 384 cycles per block, 6 groups at `SAD_COLUMNS` = 12 | bench workload, every sign-off run |
-| partition cells (22,000 planned, limit 44,000) | 30,994 at synthesis | partition sign-off run 10 |
-| top cells (14,000 planned, limit 28,000) | 30,908 at synthesis, within the size check; 144,805 placed cells over both levels | top sign-off run 8 |
+| partition cells (22,000 planned, limit 44,000) | 30,994 at synthesis | partition sign-off run 12 |
+| top cells (14,000 planned, limit 28,000) | 30,908 at synthesis, within the size check; 144,805 placed cells over both levels | top sign-off run 10 |
 | bench on RTL, nine runs | all pass | `make sim`, CI, every sign-off run |
-| RTL against the netlists | pass at both levels | partition sign-off run 10, top sign-off run 8 |
-| mutants (release bars) | partition 27 of 30 and 17 of 20 by its bench (the top bench's nine tests), which is what a release counts, 29 and 19 with the unit bench added; top 28 of 30 and 16 of 20; the top's six earlier survivors: five proved equivalent (`make mutants-prove`), mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs 10 and 8, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
-| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 10 and 8 |
-| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 10 |
-| top setup and hold, extracted, both modes, SS and FF | +18.9 ps setup at SS (pixel inputs), +1.6 ps hold at FF (`u_gradient` scan input) | top sign-off run 8 |
-| flat timing across both levels | pass in func and shift: +18.9 ps setup at SS and +1.6 ps hold at FF (func), +2,370.3 and +1.6 ps (shift); out of the copies +4.2 ps of hold and more | `make flat-timing`, make signoff run 3 |
-| alarm stop in flat timing | the three hops and the four gate enables timed: +400.0 ps or more of setup at SS, +23.8 ps or more of hold at FF | `make flat-timing`, make signoff run 3 |
-| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates`, make signoff run 3 |
-| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 10 |
-| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 8 |
-| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum`, make signoff run 3 |
-| slew and capacitance | partition pass; top pass, worst 264.3 ps of 320 at SS and 10.2 fF of 15 | sign-off runs 10 and 8 |
-| clock slew, 60 ps at TT | partition 23.3 ps; top 23.9 ps | sign-off runs 10 and 8 |
-| port-register skew (5% of the period) | partition 24.9 ps, top 21.4 ps, against 44.4 ps | sign-off runs 10 and 8 |
-| DRC and LVS | pass at both levels (the top on the flat GDS) | sign-off runs 10 and 8 |
-| router markers | 0 at both levels | sign-off runs 10 and 8 |
-| power on the workload | 278.9 mW (each partition 50.5 mW) | sign-off runs 8 and 10 |
-| SLVT at most 28% | partition 0.6%, top 17.8% | `make check-targets`, make signoff run 3 |
+| RTL against the netlists | pass at both levels | partition sign-off run 12, top sign-off run 10 |
+| mutants (release bars) | partition 27 of 30 and 17 of 20 by its bench (the top bench's nine tests), which is what a release counts, 29 and 19 with the unit bench added; top 28 of 30 and 16 of 20; the top's six earlier survivors: five proved equivalent (`make mutants-prove`), mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs 12 and 10, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
+| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 12 and 10 |
+| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 12 |
+| top setup and hold, extracted, both modes, SS and FF | +18.9 ps setup at SS (pixel inputs), +1.6 ps hold at FF (`u_gradient` scan input) | top sign-off run 10 |
+| flat timing across both levels | pass in func and shift: +18.9 ps setup at SS and +1.6 ps hold at FF (func), +2,370.3 and +1.6 ps (shift); out of the copies +4.2 ps of hold and more | `make flat-timing`, make signoff run 5 |
+| alarm stop in flat timing | the three hops and the four gate enables timed: +400.0 ps or more of setup at SS, +23.8 ps or more of hold at FF | `make flat-timing`, make signoff run 5 |
+| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates`, make signoff run 5 |
+| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 12 |
+| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 10 |
+| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum`, make signoff run 5 |
+| slew and capacitance | partition pass; top pass, worst 264.3 ps of 320 at SS and 10.2 fF of 15 | sign-off runs 12 and 10 |
+| clock slew, 60 ps at TT | partition 23.3 ps; top 23.9 ps | sign-off runs 12 and 10 |
+| port-register skew (5% of the period) | partition 24.9 ps, top 21.4 ps, against 44.4 ps | sign-off runs 12 and 10 |
+| DRC and LVS | pass at both levels (the top on the flat GDS) | sign-off runs 12 and 10 |
+| router markers | 0 at both levels | sign-off runs 12 and 10 |
+| power on the workload | 278.9 mW (each partition 50.5 mW) | top sign-off run 10 and partition sign-off run 12 |
+| SLVT at most 28% | partition 0.6%, top 17.8% | `make check-targets`, make signoff run 5 |
 | partition square at 54% | 100.449 um square, 54.25% at the start | `make check-targets` |
 | channels at most 12 um | 11.91 um | `make check-targets` |
 | sensor within 20 um of each partition, 4 um halo, M1-M5 blockage | 2.14 to 2.21 um, halo and blockage present | `make check-targets` |
-| port-register clocks across the levels (5% of the period) | copies' registers 37 to 38 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets`, make signoff run 3 |
-| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 3 |
+| port-register clocks across the levels (5% of the period) | copies' registers 37 to 38 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets`, make signoff run 5 |
+| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 5 |
 | no unknown control output after reset | pass | `make xcheck` |
 
 Noticed and not acted on: the top's hold at FF is +1.6 ps, on a scan input inside `u_gradient`, and its setup
@@ -99,10 +97,11 @@ sign-off did (-20.7 against -3.9 ps), so its 10 ps margin left 18.9 ps at sign-o
 sensor's asynchronous pins with a `set_max_delay` that sign-off drops, because the sensor's views have no arc to
 those pins; flat timing applies it again. The partition's inputs are not slew-limited by its views (386 ps seen in
 route run 9). Two partition mutants survive every bench (`runs/sad_partition_mutants.rst`), without a test or a
-proof. The hand-off package of make signoff run 3 carries the run names of commit a47e09c; the manifests in `runs/`
-come from `make handoff` run again in that checkout with the names of commit f7e5d1c on its command line. The
-recorded figures in `runs/signoff.csv` were renewed from runs 10 and 8 for the checks slack, power, placement and
-parasitics; the wire lengths there are still those of partition sign-off run 9 and top sign-off run 6 (within 0.1%).
+proof. The hand-off manifests in `runs/` are those of make signoff run 5, whose run names were given on its
+command line (the defaults in `mk/handoff.mk` still name the runs of commit f7e5d1c). `runs/signoff.csv` holds the
+figures of partition sign-off run 12 and top sign-off run 10. `make -n test` stops at `signoff-tally-test`,
+because a dry run does not run the tally's stand-in steps; the real run passes. The flow was shown to repeat at
+its fixed thread counts on this machine only.
 
 ## Layout of the repository
 
@@ -153,7 +152,7 @@ is built; it may be a link to a cache folder.
 | `make check-targets` | the targets that `signoff` does not measure (SLVT share, start utilization, channels, sensor distance and halo, port-register clocks and port budgets across the levels) |
 | `make ir-sum` | the top's drop at each partition's supply pins plus the partition's own drop, against 3%; fails when the top's IR run did not carry each copy at the partition's sign-off power (`make ir-sum-bad-power`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF and SDC of each level, timing reports, budgets, flat timing logs and the flat GDS under `build/handoff/`, with a checked manifest |
-| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 3 h 20 min in make signoff run 2. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally |
+| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 3 h 08 min in make signoff run 5. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally |
 
 Each own check has a `-bad` target that feeds it a broken input and passes only when the check fails for the
 right reason. The CI entry point is `.ci/run`, which calls `make test`.
