@@ -26,6 +26,8 @@ export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram7_256x256.lef \
                          $(SENSOR_VIEWS).lef \
                          $(PARTITION_VIEWS).lef
 export ADDITIONAL_LIBS = $(KIT_MACRO_LIBS) $(SENSOR_VIEWS)_slow.lib $(PARTITION_VIEWS)_slow.lib
+# The views carry the partition's pin limits, which repair holds and the stages' logs report
+export PARTITION_VIEW_LIBS = $(PARTITION_VIEWS)_slow.lib $(PARTITION_VIEWS)_fast.lib
 # The partitions stay empty cells here. The flow's merge would add the partition's copies of the kit cells to the
 # kit's own and draw every shape twice, so make flat-gds puts the partition's layout in, and sign-off reads that.
 export GDS_ALLOW_EMPTY = fake.*|droop_temp_sensor|sad_partition
@@ -65,10 +67,12 @@ export MACRO_ROWS_HALO_Y = 2
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
 # Routed wires came out longer than the global router's estimate: 47 pins ended over the 320 ps slew limit and one
-# sensor output over its 15 fF, after the last repair. Every repair_design call keeps 20% clear of both limits.
+# sensor output over its 15 fF, after the last repair. Every repair_design call keeps 35% clear of the slew limit
+# and 30% clear of the capacitance limit.
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 30
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/fanout.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/partition_pins.tcl
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
@@ -81,7 +85,10 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-# Mean clock arrival at the partition's port registers from its clock pin, slow corner, routed partition
+# Clock arrival at the partition's port registers from its clock pin, slow corner, that the top's tree balances
+# against. It is the figure of partition route run 4. make check-targets reads 309 ps on partition route run 7, from
+# the pin without the SDC's driving cell, as the views are written; the top's port skew and flat timing are judged
+# on the views and the routed netlists, not on this setting.
 export PARTITION_INSERTION = 345
 # The pixel inputs have about 14 ps between their hold at FF and their setup at SS once the tree is built. At a
 # 20 ps hold margin, repair took setup 5 ps below zero there at global route, so the margin is 10 ps.
@@ -93,5 +100,9 @@ export HOLD_SLACK_MARGIN = 10
 # any (16 of 826 within 120 ps) lost under 17 ps and had 65 ps or more, and the median endpoint gained 13 ps. The
 # select paths get their margin from a derate on u_ring's wires in the hook.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/partition_pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/partition_pins.tcl

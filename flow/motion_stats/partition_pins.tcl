@@ -1,0 +1,3 @@
+# PARTITION PIN REPORT
+source $::env(FLOW_LIB)/partition_pins.tcl
+report_partition_pins $::env(PARTITION_VIEW_LIBS)
