@@ -78,7 +78,9 @@ eco-motion_stats:
 # VT ECO
 # Setup repair by Vt swaps on the routed database, which moves no wire (flow/motion_stats/eco_vt.tcl). It reads
 # 5_3_fillcell.odb each time, so a second run repeats the first. With nothing under the margin it swaps nothing.
-ECO_VT_SETUP_MARGIN := 10
+# The stage reads setup as sign-off does, except at the pixel inputs, which it reads up to 0.3 ps better because
+# one reference register serves both corners there. The margin covers that difference.
+ECO_VT_SETUP_MARGIN := 2
 
 .PHONY: eco-vt-motion_stats
 eco-vt-motion_stats:

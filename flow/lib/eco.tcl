@@ -71,6 +71,19 @@ proc eco_read_spef {name} {
     foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef }
 }
 
+# CONSTRAINTS
+# The stage's SDC still holds the derates that earlier stages set for their own repair (at the top, global route's
+# 1.6 on u_ring's wire, which stands in for routing that is done by now), so every derate is cleared and the level's
+# SDC sets its own. The SDC is read after the SPEF, because it puts the port delays at the register nearest the mean
+# clock arrival as measured while it is read. Read before the SPEF, that register was 8.3 ps late at the slow corner.
+proc eco_constrain {name sdc} {
+    unset_timing_derate
+    eco_read_spef $name
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
 proc eco_report {} {
     foreach {corner delay} {slow max fast min} {
         set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
