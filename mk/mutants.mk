@@ -1,10 +1,10 @@
 # SURVIVING MUTANTS
-# Each survivor of the top's mutants check that no port can show is proved equivalent to the RTL here. The mutant is
-# a patch on a copy of rtl/, and the proof compares the two copies on the smallest scope that holds the changed
-# logic and every reader of it.
+# Each survivor of either level's mutants check that no port can show is proved equivalent to the RTL here. The
+# mutant is a patch on a copy of rtl/, and the proof compares the two copies on the smallest scope that holds the
+# changed logic and every reader of it. Mutants 18 and 90 are the partition's, the others the top's.
 MUTANTS_DIR := $(BUILD)/mutants
 MUTANTS_SECONDS := 300
-MUTANTS_PROVED := 0 98 102 103 111
+MUTANTS_PROVED := 0 98 102 103 111 18 90
 MUTANTS_SOURCES := $(sort $(wildcard rtl/*.sv)) $(wildcard tests/mutants/*) models/fakeram7_256x256.v \
   models/fakeregfile_128x64.v models/ICGx2_ASAP7_75t_R.sv
 
@@ -34,9 +34,20 @@ MUTANT_DIFFERS_111 := u_sequencer.group u_sequencer.group_state u_sequencer.cont
 
 MUTANT_TOP_12 := ms_east_port
 
+MUTANT_TOP_18 := sad_partition
+MUTANT_CELLS_18 := u_sequencer u_minimum
+MUTANT_DIFFERS_18 := u_minimum.g_candidate?10?.candidate_l1
+
+# The observers of mutant 90 compare running_key with best_key by magnitude, so it is proved by induction. The base
+# covers 32 cycles, because its bad edit first shows in cycle 26.
+MUTANT_TOP_90 := sad_partition
+MUTANT_CELLS_90 := u_sequencer u_minimum
+MUTANT_DIFFERS_90 := u_minimum.running_key
+MUTANT_INDUCTION_90 := 32
+
 # $(1) folder, $(2) mutant number, $(3) patches, $(4) observers, $(5) seconds, $(6) exit code wanted, $(7) label
 define mutant_prove
-tests/mutants/prove.sh $(MUTANTS_DIR)/$(1) $(5) $(MUTANT_TOP_$(2)) "$(MUTANT_CELLS_$(2))" "$(MUTANT_DIFFERS_$(2))" \
+PROOF_INDUCTION=$(MUTANT_INDUCTION_$(2)) tests/mutants/prove.sh $(MUTANTS_DIR)/$(1) $(5) $(MUTANT_TOP_$(2)) "$(MUTANT_CELLS_$(2))" "$(MUTANT_DIFFERS_$(2))" \
   "$(strip $(4))" $(3) > $(MUTANTS_DIR)/$(1).log 2>&1; \
 rc=$$?; \
 printf '%-34s %s\n' "$(strip $(7))" "$$(tail -n 1 $(MUTANTS_DIR)/$(1).log)"; \

@@ -48,4 +48,59 @@ Survivors
   two-level textures test and the top's frames do not. Control 94 and 104 (``u_link``'s reset-pending logic) are
   likewise caught only by the unit bench, which resets the core while the array is stopped.
 
-Neither 18 nor 90 has a test or a proof yet. The bars are met at a release without them.
+At the release neither 18 nor 90 had a test or a proof, and the bars were met without them.
+
+Survivors 18 and 90 proved equivalent
+-------------------------------------
+
+We read both mutants from sign-off's own mutated netlist of the release run (``mutants/mutated.v``, where the
+mutant select bits 18 and 90 reach one enable each) and wrote each as the same edit on ``rtl/sad_minimum.sv``:
+mutant 18 loads only column 10's ``candidate_l1`` on ``!row_last`` (``candidate_valid`` keeps its enable), and
+mutant 90 loads only ``running_key`` in every cycle (``running_offset`` keeps ``best_valid``). Neither can be shown
+at a port, so neither got a bench scene, and both are now proved equivalent by ``make mutants-prove``.
+
+- 18: the sequencer's counters move only while a block is active, and group and offset change only after row 7.
+  So the address cycle before a row 7 is always row 6 of the same group, offset and ``block_dy_base``, and the
+  distance that the mutant loads there is the one that the RTL loads on row 7. No frame or texture makes them
+  differ, so no tie of sums across a group or offset change can reach the key. The observers
+  (``tests/mutants/mutant_18.sv``) state that row 6 and row 7 agree in every pipeline stage and that column 10's
+  distance agrees whenever ``score_valid`` is high. PDR proves it as for mutant 102.
+- 90: in a cycle without a valid key, ``best_key`` holds a key that the running minimum has already taken, so the
+  extra load keeps ``running_key``. Only the reset cycle can leave an untaken key in ``best_key``, and after a
+  reset the first key taken is a block's first, which replaces ``running_key``. The observers
+  (``tests/mutants/mutant_90.sv``) state this with two flags (``block_open``, ``first_taken``). PDR leaves it
+  undecided after 300 s, because one observer compares ``best_key`` with ``running_key`` by magnitude, so
+  ``tests/mutants/prove.sh`` gained an induction mode (``PROOF_INDUCTION``): no trace in the first 32 cycles from
+  the all-zero start, then an induction step over two cycles. Other mutants still go to PDR alone.
+
+Each has a bad copy that must fail in ``make mutants-prove-bad``: ``mutant_18_bad.patch`` loads column 10's
+distance only while the score stage idles, and ``mutant_90_bad.patch`` loads ``best_key`` itself into
+``running_key`` in cycles without a valid key. With a base of 8 cycles the second was left undecided (its trace
+first shows in cycle 26), so the base is 32 cycles.
+
+Runs, all with ``BUILD=/var/cache/ms_h1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/sad_partition.toml --only mutants -j 3`` on the working tree (no other group needed)
+     - 295 s; all 29 of 30 caught, 3 proved equivalent (96.7%, 90.0% by the design's bench alone); control 19 of
+       20, 2 equivalent (95.0%, 85.0% by the design's bench alone); survivors 18 and 90
+   * - ``make sim``, unmutated RTL
+     - nine runs pass, 10,389 ms in all (workload 816 ms)
+   * - ``make mutant-sim-18``, ``make mutant-sim-90``
+     - both pass all nine runs (9,695 and 9,998 ms), as the proofs say they must
+   * - ``make mutants-prove``
+     - mutants 0, 98, 102, 103, 111 (the top's) and 18 equivalent by PDR (18 in 13 s), 90 equivalent by induction
+       in 73 s
+   * - ``make mutants-prove-bad``
+     - every bad copy different (18 in frame 14, 90 in frame 26), mutant 12 different, 111 without observers
+       undecided after 30 s
+
+Sign-off's own count is the same before and after (29 of 30 and 19 of 20 in the release run and in the run above),
+because sign-off reads neither ``make mutants-prove`` nor ``tests/mutants/``, and the bench, its cases and the RTL
+did not change. The bench's wall time is therefore unchanged too (nine runs in 10.4 s). The sign-off run used 3
+threads, not 4, so that a proof could run beside it. Not run: sign-off's mutants check of the top
+(``signoff/motion_stats.toml``), whose bench and RTL did not change either, and the unit bench.

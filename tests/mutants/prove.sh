@@ -43,6 +43,34 @@ compared=$(grep -c ' output ' "$folder/gold.il")
 echo "scope $top${cells:+ ($cells)}: $compared signals compared (ports, registers and observers)," \
   "$inputs inputs, $latches registers in the miter"
 
+# INDUCTION
+# PROOF_INDUCTION=N asks for k-induction first: no trace in the first N cycles from the all-zero start, then an
+# induction step over fewer than N cycles. PDR finds no invariant in its time when the observers compare two keys
+# by magnitude, which an induction step decides at once. Anything else goes on to PDR.
+frames=${PROOF_INDUCTION:-}
+if [ -n "$frames" ]; then
+  start=$(date +%s)
+  timeout $((seconds + 60)) yosys-abc -c "read_aiger $folder/miter.aig; bmc3 -F $frames -T $seconds" \
+    > "$folder/bmc.log" 2>&1
+  grep -e 'was asserted' -e 'No output asserted' "$folder/bmc.log" | tail -n 1
+  if grep -q 'was asserted in frame' "$folder/bmc.log"; then
+    echo "VERDICT different after $(( $(date +%s) - start )) s: $(grep -o 'asserted in frame [0-9]*' \
+      "$folder/bmc.log" | head -n 1)"
+    exit 1
+  fi
+  if grep -q "No output asserted in $frames frames" "$folder/bmc.log"; then
+    for depth in $(seq 1 $((frames - 1))); do
+      timeout $((seconds + 60)) yosys-abc -c "read_aiger $folder/miter.aig; ind -F $depth -T $seconds" \
+        > "$folder/ind.log" 2>&1
+      if grep -q 'Networks are equivalent' "$folder/ind.log"; then
+        echo "no trace in $frames cycles, induction step over $depth"
+        echo "VERDICT equivalent after $(( $(date +%s) - start )) s, by induction"
+        exit 0
+      fi
+    done
+  fi
+fi
+
 # PROOF
 # PDR either finds a trace from the all-zero start on which an output differs, or an inductive invariant that it
 # checks again before it reports the property proved.
