@@ -13,11 +13,31 @@ HANDOFF_RESULTS_motion_stats ?= $(BUILD)/flow/motion_stats/results/asap7/motion_
 HANDOFF_SIGNOFF_sad_partition ?= $(BUILD)/signoff/sad_partition
 HANDOFF_SIGNOFF_motion_stats ?= $(BUILD)/signoff/motion_stats
 
-# Names of those runs in runs/, for the manifests. They change with every routed database that is handed off.
-HANDOFF_RUN_sad_partition ?= partition route run 6
-HANDOFF_RUN_motion_stats ?= top route run 13 with its Vt ECO
-HANDOFF_SIGNOFF_RUN_sad_partition ?= partition sign-off run 10
-HANDOFF_SIGNOFF_RUN_motion_stats ?= top sign-off run 8
+# Release and run names for the manifests and timing reports. They have no defaults, because every hand-off names
+# its own release, routed databases and sign-off runs, and an old name would be carried into the package unseen.
+HANDOFF_RELEASE ?=
+HANDOFF_RUN_sad_partition ?=
+HANDOFF_RUN_motion_stats ?=
+HANDOFF_SIGNOFF_RUN_sad_partition ?=
+HANDOFF_SIGNOFF_RUN_motion_stats ?=
+
+handoff_meaning_HANDOFF_RELEASE := the release that the package belongs to (for example 1.1)
+handoff_meaning_HANDOFF_RUN_sad_partition := the name in runs/ of the run that built the partition's routed database
+handoff_meaning_HANDOFF_RUN_motion_stats := the name in runs/ of the run that built the top's routed database, \
+	with its Vt ECO
+handoff_meaning_HANDOFF_SIGNOFF_RUN_sad_partition := the name in runs/ of the partition's sign-off run on that database
+handoff_meaning_HANDOFF_SIGNOFF_RUN_motion_stats := the name in runs/ of the top's sign-off run on that database
+
+handoff_names_sad_partition := HANDOFF_RELEASE HANDOFF_RUN_sad_partition HANDOFF_SIGNOFF_RUN_sad_partition
+handoff_names_motion_stats := HANDOFF_RELEASE HANDOFF_RUN_sad_partition HANDOFF_RUN_motion_stats \
+	HANDOFF_SIGNOFF_RUN_motion_stats
+
+# $(1) target, $(2) names it needs. Fails with one line for each name not given, and expands to nothing once every
+# name is set.
+handoff_missing = $(strip $(foreach name,$(1),$(if $(strip $($(name))),,$(name))))
+handoff_require = $(if $(call handoff_missing,$(2)),{ $(foreach name,$(call handoff_missing,$(2)),echo \
+	'$(1): $(name) is not set. Set it on the command line to $(subst ','\'',$(handoff_meaning_$(name))).' >&2;) \
+	exit 1; })
 
 # The top's timing views are written against the partition views that its flow and sign-off read.
 HANDOFF_PARTITION_VIEWS ?= $(BUILD)/flow/sad_partition/abstract
@@ -33,7 +53,7 @@ HANDOFF_FREEZE := 9bd71c6
 HANDOFF_RECORD_DIR ?= runs
 
 .PHONY: handoff handoff-sad_partition handoff-motion_stats handoff-inputs-sad_partition handoff-inputs-motion_stats \
-	handoff-record handoff-bad flat-gds flat-gds-bad
+	handoff-record handoff-bad handoff-names-bad flat-gds flat-gds-bad
 
 handoff: handoff-sad_partition handoff-motion_stats
 
@@ -82,7 +102,7 @@ endef
 define handoff_manifest
 $(PYTHON) scripts/handoff_manifest.py --level $(1) --package $(call handoff_package,$(1)) \
   --database $(HANDOFF_RESULTS_$(1))/6_final.odb --run "$(HANDOFF_RUN_$(1))" --signoff $(HANDOFF_SIGNOFF_$(1)) \
-  --signoff-run "$(HANDOFF_SIGNOFF_RUN_$(1))" $(2)
+  --signoff-run "$(HANDOFF_SIGNOFF_RUN_$(1))" --release "$(HANDOFF_RELEASE)" $(2)
 endef
 
 # $(1) level, $(2) extra environment. One session for each corner.
@@ -107,7 +127,7 @@ for mode in func shift; do \
       HANDOFF_WORK=$(call handoff_logs,$(1)) \
       HANDOFF_DATABASE=$(HANDOFF_SIGNOFF_$(1))/layout/final.odb HANDOFF_SPEF=$$package/$(1)_$$corner.spef \
       HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_$(1))/report.json \
-      HANDOFF_SIGNOFF_RUN="$(HANDOFF_SIGNOFF_RUN_$(1))" $(2) \
+      HANDOFF_SIGNOFF_RUN="$(HANDOFF_SIGNOFF_RUN_$(1))" HANDOFF_RELEASE="$(HANDOFF_RELEASE)" $(2) \
       $(HANDOFF_SESSION) -log $$log scripts/handoff_timing.tcl > /dev/null || { tail -n 20 $$log; exit 1; }; \
     grep '^handoff timing' $$log; \
   done; \
@@ -198,6 +218,7 @@ endef
 
 # PARTITION
 handoff-inputs-sad_partition:
+	@$(call handoff_require,handoff-sad_partition,$(handoff_names_sad_partition))
 	@$(call handoff_check_files,sad_partition)
 	@mkdir -p $(call handoff_package,sad_partition)
 	@$(call handoff_manifest,sad_partition,--check-only)
@@ -226,6 +247,7 @@ HANDOFF_TOP_VIEW_SETTINGS := TOP_RESULTS=$(HANDOFF_RESULTS_motion_stats) PARTITI
 # A flat timing log without its verdict line comes from a run that did not finish. A development run, on a placed
 # top or with ideal clocks, is never handed off.
 handoff-inputs-motion_stats:
+	@$(call handoff_require,handoff-motion_stats,$(handoff_names_motion_stats))
 	@$(call handoff_check_files,motion_stats)
 	@[ -s $(HANDOFF_BUMPS) ] || { echo "handoff-motion_stats: the bump map $(HANDOFF_BUMPS) is missing"; exit 1; }
 	@for file in $(addprefix $(HANDOFF_FLAT_TIMING)/,$(HANDOFF_FLAT_TIMING_FILES)); do \
@@ -283,11 +305,17 @@ handoff-motion_stats: handoff-inputs-motion_stats
 	  $(addprefix --input ,$(HANDOFF_TOP_INPUTS)))
 
 # RECORD
-# The manifests are committed in runs/ for the released package, once the package still matches them.
+# The manifests are committed in runs/ for the released package, once the package still matches them and names the
+# release being recorded.
 handoff-record:
+	@$(call handoff_require,handoff-record,HANDOFF_RELEASE)
 	@for level in sad_partition motion_stats; do \
 	  (cd $(HANDOFF_DIR)/$$level && sha256sum --quiet --strict -c SHA256SUMS) || \
 	    { echo "handoff-record: $(HANDOFF_DIR)/$$level no longer matches its manifest"; exit 1; }; \
+	  release=$$(sed -n 's/^Release: //p' $(HANDOFF_DIR)/$$level/MANIFEST.txt); \
+	  [ "$$release" = "$(HANDOFF_RELEASE)" ] || \
+	    { echo "handoff-record: $(HANDOFF_DIR)/$$level is the package of release $${release:-(none)}, not of $(HANDOFF_RELEASE)"; \
+	      exit 1; }; \
 	  mkdir -p $(HANDOFF_RECORD_DIR); \
 	  cp $(HANDOFF_DIR)/$$level/MANIFEST.txt $(HANDOFF_RECORD_DIR)/handoff_$$level.txt; \
 	  echo "handoff-record: $(HANDOFF_RECORD_DIR)/handoff_$$level.txt"; \
@@ -296,13 +324,15 @@ handoff-record:
 # BROKEN INPUTS
 # The top's inputs with an empty flat timing folder, then with the partition's database against the top's sign-off
 # run. Each must fail for its own reason before anything is built. The second case gets flat timing logs that
-# carry only their verdict lines, so that it can fail nowhere else.
+# carry only their verdict lines, so that it can fail nowhere else. Both get stand-in names, which no package keeps.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/logs/bad
+HANDOFF_BAD_NAMES := $(foreach name,$(sort $(handoff_names_sad_partition) $(handoff_names_motion_stats)),$(name)=handoff-bad)
 
 handoff-bad:
 	@rm -rf $(HANDOFF_BAD_DIR); mkdir -p $(HANDOFF_BAD_DIR)/no_flat_timing $(HANDOFF_BAD_DIR)/flat_timing; \
 	for file in $(HANDOFF_FLAT_TIMING_FILES); do \
-	  session=$${file%.log}; echo "flat timing $${session/_//}: PASS" > $(HANDOFF_BAD_DIR)/flat_timing/$$file; \
+	  session=$${file%.log}; session=$${session%_timing.txt}; \
+	  echo "flat timing $${session/_//}: PASS" > $(HANDOFF_BAD_DIR)/flat_timing/$$file; \
 	done; \
 	for case in flat:"flat timing report .* is missing" database:"parasitics do not belong to this database"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; log=$(HANDOFF_BAD_DIR)/$$name.log; \
@@ -312,9 +342,42 @@ handoff-bad:
 	      HANDOFF_RESULTS_motion_stats=$(HANDOFF_RESULTS_sad_partition)";; \
 	  esac; \
 	  if $(MAKE) --no-print-directory handoff-inputs-motion_stats HANDOFF_DIR=$(HANDOFF_BAD_DIR)/$$name $$settings \
-	      > $$log 2>&1; then \
+	      $(HANDOFF_BAD_NAMES) > $$log 2>&1; then \
 	    echo "handoff-bad: the $$name case passed"; exit 1; fi; \
 	  grep -E 'handoff-motion_stats: ' $$log; \
 	  grep -q -E "$$reason" $$log || { echo "handoff-bad: the $$name case failed for another reason"; exit 1; }; \
 	  echo "handoff-bad: the $$name case was caught"; \
+	done
+
+# Each hand-off target, and make signoff with a hand-off step, without the release and run names. Each must stop
+# at once and name what it lacks, before it reads a database or starts a step. The folders point into the bad
+# folder, so that a missed stop finds no database, and make signoff has stand-in steps only.
+HANDOFF_NAMES_BAD_DIR := $(HANDOFF_DIR)/logs/names_bad
+HANDOFF_NO_NAMES := $(foreach name,$(sort $(handoff_names_sad_partition) $(handoff_names_motion_stats)),$(name)=)
+HANDOFF_NAMES_BAD_PATHS := HANDOFF_DIR=$(HANDOFF_NAMES_BAD_DIR)/package \
+	HANDOFF_RESULTS_sad_partition=$(HANDOFF_NAMES_BAD_DIR)/none HANDOFF_RESULTS_motion_stats=$(HANDOFF_NAMES_BAD_DIR)/none \
+	HANDOFF_SIGNOFF_sad_partition=$(HANDOFF_NAMES_BAD_DIR)/none HANDOFF_SIGNOFF_motion_stats=$(HANDOFF_NAMES_BAD_DIR)/none \
+	SIGNOFF_ALL_DIR=$(HANDOFF_NAMES_BAD_DIR)/signoff_all SIGNOFF_STEPS="signoff-run-fakepass handoff-motion_stats"
+
+handoff-names-bad:
+	@rm -rf $(HANDOFF_NAMES_BAD_DIR); mkdir -p $(HANDOFF_NAMES_BAD_DIR); \
+	for target in handoff-sad_partition handoff-motion_stats handoff handoff-record signoff; do \
+	  log=$(HANDOFF_NAMES_BAD_DIR)/$$target.log; \
+	  case $$target in \
+	    handoff-record) names=HANDOFF_RELEASE;; \
+	    handoff-sad_partition|handoff) names="$(handoff_names_sad_partition)";; \
+	    *) names="$(handoff_names_motion_stats)";; \
+	  esac; \
+	  if MAKEFILES=$(CURDIR)/tests/signoff_tally/fake_steps.mk $(MAKE) --no-print-directory $$target \
+	      $(HANDOFF_NO_NAMES) $(HANDOFF_NAMES_BAD_PATHS) > $$log 2>&1; then \
+	    echo "handoff-names-bad: $$target passed without the names"; exit 1; fi; \
+	  for name in $$names; do \
+	    grep -q ": $$name is not set\. " $$log || \
+	      { cat $$log; echo "handoff-names-bad: $$target did not ask for $$name"; exit 1; }; \
+	  done; \
+	  if grep -v -e ' is not set\. Set it on the command line to ' -e '^make.*: \*\*\* ' $$log | grep -q .; then \
+	    cat $$log; echo "handoff-names-bad: $$target did more than stop"; exit 1; fi; \
+	  [ ! -e $(HANDOFF_NAMES_BAD_DIR)/package ] && [ ! -e $(HANDOFF_NAMES_BAD_DIR)/signoff_all ] || \
+	    { echo "handoff-names-bad: $$target wrote into its folders"; exit 1; }; \
+	  echo "handoff-names-bad: $$target stopped, asking for" $$(sed -n 's/^[^:]*: \([A-Za-z_]*\) is not set.*/\1/p' $$log); \
 	done

@@ -14,12 +14,16 @@ parser.add_argument("--database", required=True)
 parser.add_argument("--run", required=True)
 parser.add_argument("--signoff", required=True, help="the level's sign-off folder")
 parser.add_argument("--signoff-run", required=True)
+parser.add_argument("--release", required=True, help="the release that the package belongs to")
 parser.add_argument("--notes")
 parser.add_argument("--input", action="append", default=[], help="a file the package was made from, not in it")
 parser.add_argument("--check-only", action="store_true", help="check the inputs and write nothing")
 arguments = parser.parse_args()
 if not arguments.check_only and not (arguments.files and arguments.notes):
     parser.error("--files and --notes are needed to write a manifest")
+for name in ("release", "run", "signoff_run"):
+    if not getattr(arguments, name).strip():
+        parser.error(f"--{name.replace('_', '-')} is empty")
 
 errors = []
 
@@ -164,6 +168,7 @@ with open(arguments.notes) as stream:
 lines = [
     f"{arguments.level} hand-off package",
     "",
+    f"Release: {arguments.release}",
     f"Written by make handoff-{arguments.level} (scripts/handoff_manifest.py) at commit {commit}, {now}.",
     f"Routed database: {relative(arguments.database)} ({arguments.run}), sha256 {database_sha}.",
     f"Sign-off: {arguments.signoff_run}, {relative(report_path)}, signoff {report['version']}, "

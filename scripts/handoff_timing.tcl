@@ -8,6 +8,11 @@ set out_dir $::env(HANDOFF_TIMING_DIR)
 set database $::env(HANDOFF_DATABASE)
 set parasitics $::env(HANDOFF_SPEF)
 set name ${level}_${mode}_${corner}
+set release [expr {[info exists ::env(HANDOFF_RELEASE)] ? [string trim $::env(HANDOFF_RELEASE)] : ""}]
+if {$release eq ""} {
+    check_fail "no release name (HANDOFF_RELEASE)"
+    check_verdict "handoff timing $name"
+}
 
 if {$level ni {sad_partition motion_stats} || $mode ni {func shift} || $corner ni {SS FF}} {
     check_fail "unknown session $level $mode $corner"
@@ -133,7 +138,7 @@ proc line {args} { puts $::report [join $args]; flush $::report }
 proc ps {value} { format %.1f $value }
 proc mean {values} { expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$values]] / [llength $values]} }
 
-line "$level, mode $mode, $corner corner, $check"
+line "$level, release $release, mode $mode, $corner corner, $check"
 line "database     $database"
 line "parasitics   $parasitics"
 line "constraints  $sdc, clocks propagated"
@@ -416,7 +421,7 @@ line ""
 # Written once a level, from the functional mode at the slow corner.
 if {[info exists ::env(HANDOFF_BUDGETS)]} {
     set budget_file [open $::env(HANDOFF_BUDGETS) w]
-    puts $budget_file "$level pins and port budgets, mode $mode, from $sdc"
+    puts $budget_file "$level pins and port budgets, release $release, mode $mode, from $sdc"
     puts $budget_file "Die [format %.3f [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]] x\
         [format %.3f [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]] um. Pins: the range of pin centres along\
         their side, in um from the die's lower left corner."
