@@ -42,14 +42,17 @@ timing-motion_stats:
 	TOP_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TOP_VIEWS="$(TOP_VIEWS)" FLOW_LIB=flow/lib FLOW_HOME=$(FLOW_HOME) \
 	openroad -threads $(TOP_CORES) -no_init -exit -log $(TOP_WORK)/timing_place.log flow/motion_stats/timing.tcl
 
+# PICTURE
+# The top by unit, with its macros, pins and sensor halo. PICTURE_MESH=yes draws the M8 and M9 mesh over it.
 PICTURE_DATABASE ?= 3_6_place_repair_timing.odb
 PICTURE_FILE ?= runs/motion_stats_place.png
+PICTURE_MESH ?= no
 
 picture-motion_stats:
 	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_DATABASE) PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt \
-	openroad -no_init -exit flow/motion_stats/picture.tcl
+	openroad -threads 1 -no_init -exit flow/motion_stats/picture.tcl
 	klayout -zz -r flow/motion_stats/picture.py -rd boxes=$(TOP_WORK)/picture_boxes.txt \
-	  -rd out=$(PICTURE_FILE) -rd width=1300
+	  -rd out=$(PICTURE_FILE) -rd width=1300 -rd mesh=$(PICTURE_MESH)
 
 # STATIC IR SOURCES
 # The bump map comes from the top's grid script. Its sources for signoff are committed, so rerun this after a
