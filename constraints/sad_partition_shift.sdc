@@ -33,7 +33,7 @@ if {![info exists ::abstract_views]} {
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Half of the 5 ns shift period on each side of every port, as the top's scan ports are timed the same way.
+# Half of the 5 ns shift period on each side of every port. The top gives its own ports 40% of the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

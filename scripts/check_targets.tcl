@@ -247,7 +247,13 @@ proc port_register_arrivals {inputs outputs} {
         set pin [get_property $path startpoint]
         if {[get_property $pin is_register_clock]} { dict set clock_pins $pin 1 }
     }
-    return [lmap pin [dict keys $clock_pins] { get_property $pin arrival_max_rise }]
+    set arrivals {}
+    foreach pin [dict keys $clock_pins] {
+        foreach clock [get_property $pin clocks] {
+            dict lappend arrivals [get_full_name $clock] [get_property $pin arrival_max_rise]
+        }
+    }
+    return $arrivals
 }
 
 # Top registers that capture from the outputs or launch into the inputs of a partition copy
@@ -318,8 +324,9 @@ if {$clock_port eq "NULL" || $direct > 0} {
     }
     set ::clock_tree_built 1
     # The partition's insertion is counted from its clk pin as the top drives it, without the buffer that the
-    # partition's own SDC puts there, so its committed SDC is read as the views are written. That buffer had added about 30 ps, so the copies' registers read as level with
-    # the top's while flat timing found them 32 ps early at SS.
+    # partition's own SDC puts there, so its committed SDC is read as the views are written. That buffer had added
+    # about 30 ps, so the copies' registers read as level with the top's while flat timing found them 32 ps early
+    # at SS.
     if {$level eq "sad_partition"} {
         set ::abstract_views 1
         read_sdc constraints/sad_partition_func.sdc
@@ -334,23 +341,32 @@ if {$clock_port eq "NULL" || $direct > 0} {
     foreach port [all_inputs] {
         if {![regexp {^(clk|hclk|rst_n|hresetn|scan_.*)$} [get_full_name $port]]} { lappend data_inputs $port }
     }
+    # One line for each clock, since the registers of clocks with trees of their own share no insertion
     set arrivals [port_register_arrivals $data_inputs [all_outputs]]
-    if {![llength $arrivals]} {
-        not_measured port_register_clock "no port registers found"
+    proc clock_figure {clock values} {
+        format "%s: %d registers, insertion %.0f ps mean, spread %.0f ps (%s)" $clock [llength $values] [mean $values] \
+            [spread $values] $::parasitics
+    }
+    if {![dict exists $arrivals clk]} {
+        not_measured port_register_clock "no port registers of clk found"
     } elseif {$level eq "sad_partition"} {
         set figures [open $::env(TARGETS_PARTITION_FIGURES) w]
-        puts $figures [format "%.1f" [mean $arrivals]]
+        puts $figures [format "%.1f" [mean [dict get $arrivals clk]]]
         close $figures
-        result port_register_clock [format "%d registers, insertion %.0f ps mean, spread %.0f ps (%s)" \
-            [llength $arrivals] [mean $arrivals] [spread $arrivals] $parasitics] "PASS (figure for the top)"
+        foreach clock [lsort [dict keys $arrivals]] {
+            result port_register_clock [clock_figure $clock [dict get $arrivals $clock]] \
+                [expr {$clock eq "clk" ? "PASS (figure for the top)" : "PASS (judged by sign-off)"}]
+        }
     } elseif {![file exists $::env(TARGETS_PARTITION_FIGURES)]} {
         not_measured port_register_clock "no partition insertion in $::env(TARGETS_PARTITION_FIGURES)"
     } else {
         set figures [open $::env(TARGETS_PARTITION_FIGURES)]
         set partition_insertion [string trim [read $figures]]
         close $figures
-        result port_register_clock [format "top ports: %d registers of clk and hclk, %.0f ps mean, spread %.0f ps (%s)" \
-            [llength $arrivals] [mean $arrivals] [spread $arrivals] $parasitics] "PASS (judged by sign-off)"
+        foreach clock [lsort [dict keys $arrivals]] {
+            result port_register_clock "top ports, [clock_figure $clock [dict get $arrivals $clock]]" \
+                "PASS (judged by sign-off)"
+        }
         foreach inst [get_cells -filter "ref_name == sad_partition"] {
             set name [get_full_name $inst]
             set facing [facing_arrivals $name]

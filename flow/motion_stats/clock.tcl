@@ -34,8 +34,8 @@ proc register_leaves {} {
 # CROWDED BRANCHES
 # The tree builder stops splitting a region at 15 clusters on average, but in the dense west strip single branches
 # drove 19 to 27 leaf buffers over 60 um of wire, and their far leaves, those of the pixel port registers, ran up to
-# 40 ps late at the fast corner. A branch with more than 12 leaves gets a second driver beside the first, fed from
-# the same net, for its farther half, until no branch has more.
+# 40 ps late at the fast corner. A branch with more than 12 leaves gets a second driver, fed from the same net and
+# placed at the centre of its farther half of leaves, which it takes over, until no branch has more.
 proc leaf_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -191,7 +191,8 @@ global_connect
 # PARTITION BALANCE
 # The tree builder sets the partitions' clock pins early by the insertion delay that it reads from one corner's
 # view, which leaves the partitions' registers well behind the top registers that face them at the slow corner.
-# Buffers go in ahead of the register tree, one at a time, until the two meet within half a buffer's delay.
+# Buffers go in ahead of the register tree, one at a time, until the partitions' registers are less than 12 ps
+# behind, and at most 12 of them.
 proc facing_mean {} {
     set clock_pins {}
     foreach inst [get_cells -filter "ref_name == sad_partition"] {
