@@ -110,8 +110,9 @@ Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make s
        behind them one cycle later. Ready rises only after that logic is released.
      - ``reset_core`` (passes)
    * - 13
-     - The top's IR run has no load for the partitions, which hold 88,000 of the 102,000 cells and 16 SRAMs
-       (24 mW). The measured top drop means little.
+     - The top's IR run has no load for the partitions, which were planned at 88,000 of the 102,000 cells and
+       hold 16 SRAMs (24 mW). As built they place 130,376 of 164,848 cells (partition route run 7, top route
+       run 14 after its Vt ECO). The measured top drop means little.
      - serious
      - The top's IR run loads each partition's M6 supply pins with its measured power (cells plus 6 mW of SRAM),
        and the summed drop is checked against 3%.

@@ -541,10 +541,11 @@ Layers, power and IR drop
   partition 1%, which gives the partitions' cells at most 3%.
 * Macro power is 5 mW per ``fakeram7_256x256``, 1.5 mW per ``fakeregfile_128x64`` and 0.3 mW for the sensor.
 * The top's IR run must load each partition's M6 supply pins with that partition's measured power (its cells plus
-  6 mW for its four banks). The partitions hold 88,000 of the 102,000 cells and 16 of the 24 SRAMs (24 mW), so a
-  top run without them would miss most of the current in the mesh. The summed drop from bump to partition cell is
-  then checked against 3%. The reference design does the same for its two dies, whose power results go together
-  into one IR run (Zhang et al., section 5.2, 3D IR-Drop Simulation).
+  6 mW for its four banks). The partitions were planned at 88,000 of the 102,000 cells and place 130,376 of the
+  164,848 as built (see Cells), and they hold 16 of the 24 SRAMs (24 mW), so a top run without them would miss most
+  of the current in the mesh. The summed drop from bump to partition cell is then checked against 3%. The reference
+  design does the same for its two dies, whose power results go together into one IR run (Zhang et al., section 5.2,
+  3D IR-Drop Simulation).
 
 Clock tree
 ^^^^^^^^^^
@@ -688,6 +689,204 @@ VDDS
 The sensor draws at most 0.3 mW from 0.7 V, 0.43 mA. Its 2% share is 14 mV, so the path from the VDDS bump to
 the sensor's pins may have up to 33 ohm. A strap stack from M9 to M5 and a short run on M8 and M9 stay far below
 that.
+
+Cells
+^^^^^
+
+The plan estimated 22,000 cells per partition and 14,000 at the top, about 102,000 in all, of which the four
+partitions take 88,000. The specification's size for sign-off is set in the limits files at twice those estimates,
+44,000 cells per partition and 28,000 at the top. Sign-off's size check counts the synthesized netlist without
+buffers and ties, and passes it up to 1.5 times that size (66,000 and 42,000 cells).
+
+As built, the two levels come to 144,805 cells at synthesis without buffers and ties, and 164,848 standard cells
+are placed. All figures here are those of the release build, make signoff run 5. Synthesis is that run's synthesis
+of each level, and final is its routed databases, partition route run 7 and top route run 14 after its Vt ECO.
+``scripts/unit_cells.tcl`` counts both in ``1_synth.odb`` and ``6_final.odb``, and its totals equal sign-off's
+figures ``logic_cells``, ``synth_cells`` and ``placed_cells`` in partition sign-off run 12 and top sign-off run 10.
+SRAMs, the sensor and the partition instances are not counted. The final counts also leave out taps and end caps,
+fill and decap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 24 18 18
+
+   * - level
+     - planned
+     - synthesis without buffers and ties
+     - synthesis
+     - final
+   * - one partition
+     - 22,000
+     - 28,992
+     - 30,994
+     - 32,594
+   * - four partitions
+     - 88,000
+     - 115,968
+     - 123,976
+     - 130,376
+   * - top
+     - 14,000
+     - 28,837
+     - 30,908
+     - 34,472
+   * - both levels
+     - 102,000
+     - 144,805
+     - 154,884
+     - 164,848
+
+Against the specification's size, the partition holds 28,992 of its 44,000 cells (66%) at synthesis and places
+32,594. The top is 837 cells (3%) above its 28,000 at synthesis and places 34,472. It passes sign-off's size
+check, which allows 42,000 (top sign-off run 10: "28837 cells (at most 42000), buffers and ties aside; 28000
+planned"). The limits stay as they are. The final databases also hold 1,697 taps and end caps, 19,057 fill and
+18,519 decap cells in each partition, and 9,335, 23,786 and 119,403 at the top.
+
+The plan gave only a total for each level, so the units below are measured against those totals. At final a
+unit's count includes the repair and hold buffers placed under its name. The clock tree and the other repair and
+hold buffers carry no unit name and are counted with the level's own logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - partition unit
+     - synthesis
+     - of which buffers and ties
+     - final
+   * - 12 difference columns (``g_column[0]`` to ``g_column[11]``)
+     - 14,820
+     - 348
+     - 14,486
+   * - ``u_link``
+     - 6,603
+     - 740
+     - 6,101
+   * - ``u_minimum``
+     - 5,504
+     - 615
+     - 5,040
+   * - ``u_align``
+     - 3,485
+     - 273
+     - 3,257
+   * - bank wrappers (``g_bank[0]`` to ``g_bank[3]``)
+     - 4
+     - 4
+     - 302
+   * - partition's own logic (sequencer, array clock gate, ``stop_q``, ``reset_pending``), clock tree, hold
+       and repair buffers
+     - 578
+     - 22
+     - 3,408
+   * - total
+     - 30,994
+     - 2,002
+     - 32,594
+
+* Difference columns. The array matches one block row against ``C`` = 12 candidate columns each cycle, 96 pixel
+  pairs. Each column (``sad_column``) has eight 8-bit absolute differences, two 4-input adds into 10 bits and a
+  three-input 14-bit accumulation, with 98 flops (64 difference bits, 20 half-sum bits and the 14-bit sum). A
+  column is 1,235 cells at synthesis, so the array alone is two thirds of the planned 22,000. This is why the
+  first synthesis at ``C`` = 16 gave 34,920 cells and ``C`` was set to 12 (see Search order).
+* Link. ``u_link`` has 1,239 flops: the two 512-bit block registers (1,024), a two-entry buffer of 75-bit link
+  beats (150), the start fields and the 32-bit result register. Every cycle it also selects one 64-bit block row
+  out of the 16 that the two registers hold.
+* Minimum. ``u_minimum`` forms 12 keys of 32 bits each cycle, with ``|dx| + |dy|`` and the frame mask, and
+  compares them all pairwise in three groups of four and then once more across the three groups. With the
+  running minimum over groups and ``dy`` that is 22 key comparisons a cycle.
+* Alignment. ``u_align`` has 600 flops (256 for the bank capture, 152 for the 19-pixel segment and 192 for the
+  block-row pipeline) and 152 byte-wide 32-to-1 selections for the rotation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - top unit
+     - synthesis
+     - of which buffers and ties
+     - final
+   * - ``u_gradient``
+     - 11,621
+     - 575
+     - 11,349
+   * - ``u_merge``
+     - 4,087
+     - 235
+     - 4,109
+   * - ``u_ring``
+     - 3,593
+     - 293
+     - 5,173
+   * - ``u_row_store``
+     - 3,522
+     - 380
+     - 3,614
+   * - ``u_scheduler``
+     - 1,977
+     - 172
+     - 1,883
+   * - ``u_broadcast``
+     - 1,779
+     - 137
+     - 1,735
+   * - ``u_east``
+     - 1,223
+     - 83
+     - 1,297
+   * - ``u_west``
+     - 941
+     - 65
+     - 1,040
+   * - ``u_normalize``
+     - 800
+     - 49
+     - 837
+   * - ``u_ahb``
+     - 692
+     - 52
+     - 686
+   * - ``u_core_status``
+     - 655
+     - 26
+     - 642
+   * - ``u_reset_sync``
+     - 4
+     - 0
+     - 4
+   * - top's own logic (alarm flops, ``rst_core_n``), clock tree, hold and repair buffers
+     - 14
+     - 4
+     - 2,103
+   * - total
+     - 30,908
+     - 2,071
+     - 34,472
+
+The gradient unit works on each beat in the cycle in which the row store accepts it. The new beat is the bottom row
+of its window and the row buffers return the two rows above in the same cycle, so the unit takes eight pixels in
+every cycle in which the west port accepts a beat, and each per-pixel operator is built eight times. For one pixel
+the RTL has:
+
+* two 8-bit absolute differences (``gx`` and ``gy``);
+* two 8-bit squares into 16 bits;
+* one 17-bit add of the two squares;
+* its share of two 8-input adder trees into 20 bits, because a beat can straddle a tile edge and gives a low and a
+  high tile-column sum.
+
+A beat thus needs 16 differences, 16 squares, 8 adds of 17 bits, 14 adds of 20 bits and two 26-bit accumulator
+adds, each reading one of the eight tile accumulators. The five pipeline stages and the accumulators hold 992 data
+bits (192 for the three captured rows, 32 for the previous beat's edge pixels, 128 differences, 256 squares, 136
+pixel energies, 40 for the two sums and 208 for the accumulators), 1,080 flops in all with the control. The unit is
+11,621 cells at synthesis, about 1,450 for each of the eight pixel lanes, and 1,646 of them are the XOR, XNOR and
+majority cells of its adders and squares. It alone comes to 83% of the top's planned 14,000.
+
+The rest of the top is 19,287 cells at synthesis, which is itself above the plan. The largest parts are the result
+merge (608 flops, most of them in the four partition results, the row queue, a four-entry 64-bit record queue and
+the two 28-bit products by 17,772 for the row mean), the frame ring's logic (a 192-bit word assembly with the
+pending beat, and a five-way 256-bit read selection) and the row store's logic (twelve 32-bit row timestamps and
+the selection of the three buffer outputs). At final ``u_ring`` holds 1,580 more buffers than at synthesis, from
+timing and hold repair.
 
 Partition area
 ^^^^^^^^^^^^^^

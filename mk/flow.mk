@@ -98,3 +98,11 @@ check-floorplan-bad:
 	  openroad -exit -log $(SAD_WORK)/check_floorplan_bad.log scripts/check_floorplan.tcl; then \
 	  echo "check-floorplan-bad: a moved pin passed"; exit 1; fi
 	@echo "check-floorplan-bad: the moved pin was caught"
+
+# CELLS BY UNIT
+# The counts of the specification's cell table, by first-level instance name (scripts/unit_cells.tcl)
+UNIT_STAGE ?= 6_final
+.PHONY: unit-cells-sad_partition
+unit-cells-sad_partition:
+	UNIT_DATABASE=$(SAD_RESULTS)/$(UNIT_STAGE).odb openroad -threads 1 -exit -no_init \
+	  -log $(SAD_WORK)/unit_cells_$(UNIT_STAGE).log scripts/unit_cells.tcl

@@ -92,3 +92,9 @@ eco-vt-motion_stats:
 	  ECO_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+
+# CELLS BY UNIT
+.PHONY: unit-cells-motion_stats
+unit-cells-motion_stats:
+	UNIT_DATABASE=$(TOP_RESULTS)/$(UNIT_STAGE).odb openroad -threads 1 -exit -no_init \
+	  -log $(TOP_WORK)/unit_cells_$(UNIT_STAGE).log scripts/unit_cells.tcl
