@@ -8,5 +8,6 @@ Motion and sharpness statistics engine
    interface
    design_review
    integration
+   releases
    band_protocol
    reference_model
