@@ -9,10 +9,7 @@ if {$::env(ECO_STEP) eq "extract"} {
     exit
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(PARTITION_SDC)
-set_propagated_clock [all_clocks]
-eco_read_spef 5_4_eco_before
+eco_constrain 5_4_eco_before $::env(PARTITION_SDC)
 eco_report
 
 # EDITS
