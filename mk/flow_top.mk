@@ -98,3 +98,18 @@ eco-vt-motion_stats:
 unit-cells-motion_stats:
 	UNIT_DATABASE=$(TOP_RESULTS)/$(UNIT_STAGE).odb openroad -threads 1 -exit -no_init \
 	  -log $(TOP_WORK)/unit_cells_$(UNIT_STAGE).log scripts/unit_cells.tcl
+
+# PARTITION PIN REPORT, BAD INPUT
+# The slow view with its limits taken out, which the report must refuse
+.PHONY: partition-pins-bad
+partition-pins-bad:
+	mkdir -p $(TOP_WORK)/partition_pins_bad
+	grep -v -E 'max_(transition|capacitance) :' $(BUILD)/flow/sad_partition/abstract/sad_partition_slow.lib \
+	  > $(TOP_WORK)/partition_pins_bad/sad_partition_slow.lib
+	if TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_VIEWS="$(TOP_VIEWS)" FLOW_LIB=flow/lib FLOW_HOME=$(FLOW_HOME) \
+	  BAD_VIEW=$(TOP_WORK)/partition_pins_bad/sad_partition_slow.lib \
+	  openroad -threads 1 -no_init -exit flow/motion_stats/partition_pins_bad.tcl > $(TOP_WORK)/partition_pins_bad/report.log 2>&1; then \
+	  echo "partition-pins-bad: a view without limits was reported"; exit 1; fi
+	grep -q 'partition pins: no max_transition for' $(TOP_WORK)/partition_pins_bad/report.log || \
+	  { echo "partition-pins-bad: the report failed for another reason"; exit 1; }
+	@echo "partition-pins-bad: the view without limits was refused"
