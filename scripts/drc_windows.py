@@ -1,49 +1,50 @@
-"""Windows of the die that sign-off's sampled DRC runs have checked, from each run's window clips."""
+"""Share of a die that sign-off's sampled DRC runs have checked, from the window clips that each run leaves."""
 import glob
-import math
 import sys
 
 import klayout.db as db
 
+# A clip holds its 10 um window and a border. The layers that the clip cuts end at its edges, while a few layers keep
+# shapes that reach beyond it, so the clip is the largest layer extent that fits in a window with its border.
+# Only the inner part of each clip, 1 um inside those edges, is counted as checked.
+WINDOW_UM = 10.0
+BORDER_UM = 2.5
+INSET_UM = 1.0
 
-def window_of(path, pitch_x, pitch_y):
+
+def clip_of(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    boxes = []
-    for layer in layout.layer_indexes():
-        box = top.dbbox_per_layer(layer)
-        if not box.empty() and box.width() * box.height() > 20.0:
-            boxes.append(box)
+    limit = WINDOW_UM + 2 * BORDER_UM
+    boxes = [top.dbbox_per_layer(layer) for layer in layout.layer_indexes()]
+    boxes = [box for box in boxes if not box.empty() and box.width() <= limit and box.height() <= limit]
     if not boxes:
-        raise SystemExit(f"{path}: no shapes")
-    # The clip is the smallest layer extent, since long wires reach out of it on some layers
-    box = min(boxes, key=lambda item: item.width() * item.height())
-    return (math.floor(box.center().x / pitch_x), math.floor(box.center().y / pitch_y))
+        raise SystemExit(f"{path}: no layer within a window's size")
+    box = max(boxes, key=lambda item: item.width() * item.height())
+    return box.enlarged(-INSET_UM, -INSET_UM)
 
 
 def main():
     if len(sys.argv) < 4:
-        raise SystemExit("usage: drc_windows.py WIDTH HEIGHT DRC_FOLDER...")
+        raise SystemExit("usage: drc_windows.py WIDTH_UM HEIGHT_UM DRC_FOLDER...")
     width, height = float(sys.argv[1]), float(sys.argv[2])
-    columns, rows = math.ceil(width / 10.0), math.ceil(height / 10.0)
-    pitch_x, pitch_y = width / columns, height / rows
-    covered = set()
+    die = db.Region(db.Box(0, 0, round(width * 1000), round(height * 1000)))
+    checked = db.Region()
     for folder in sys.argv[3:]:
-        clips = sorted(glob.glob(f"{folder}/window*.gds"))
-        if not clips:
+        paths = sorted(glob.glob(f"{folder}/window*.gds"))
+        if not paths:
             raise SystemExit(f"{folder}: no window clips")
-        windows = {window_of(path, pitch_x, pitch_y) for path in clips}
-        if len(windows) != len(clips):
-            raise SystemExit(f"{folder}: {len(clips)} clips map to {len(windows)} windows")
-        new = windows - covered
-        covered |= windows
-        print(f"{folder}: {len(windows)} windows, {len(new)} not checked before, {len(covered)} of "
-              f"{columns * rows} so far ({100.0 * len(covered) / (columns * rows):.1f}%)")
-    missing = sorted((column, row) for column in range(columns) for row in range(rows)
-                     if (column, row) not in covered)
-    print("never checked (column, row from the lower left; "
-          f"{pitch_x:.3f} x {pitch_y:.3f} um windows): {' '.join(f'{c},{r}' for c, r in missing)}")
+        run = db.Region()
+        for path in paths:
+            box = clip_of(path)
+            run.insert(db.Box(round(box.left * 1000), round(box.bottom * 1000),
+                              round(box.right * 1000), round(box.top * 1000)))
+        run.merge()
+        new = (run - checked).area()
+        checked = (checked + run).merged() & die
+        print(f"{folder}: {len(paths)} clips, {100.0 * run.area() / die.area():.1f}% of the die, "
+              f"{100.0 * new / die.area():.1f}% not checked before, {100.0 * checked.area() / die.area():.1f}% so far")
 
 
 if __name__ == "__main__":
