@@ -5,18 +5,22 @@ Integration notes
 ``sad_partition``, the droop and temperature sensor and 8 SRAMs of its own. The SoC places it twice, once per ISP
 pipe. Each placement is complete, with its own sensor and its own VDDS bump pair.
 
-These notes describe the block as built in top route run 13 after its Vt ECO, with the partition of partition
-route run 6. Both levels are signed off with the release bars: partition sign-off run 10 and top sign-off run 8
-end in SIGNOFF PASS, and flat timing of both levels together passes (make signoff run 3). Every figure names the
-run it comes from. The runs are recorded in the project's run table and run records.
+These notes describe release 1.1: the top of top route run 15 after its Vt ECO, built on the partition of
+partition route run 7, which is the same routed database as in release 1.0. Both levels are signed off with the
+release bars: partition sign-off run 13 and top sign-off run 11 end in SIGNOFF PASS. Flat timing of both levels
+together, the summed IR drop, the targets that sign-off does not measure and the hand-off package come from the
+validation build of release 1.1, which ran those steps on the databases and parasitics of those two sign-off
+runs. Every figure names the run it comes from. The runs are recorded in the project's run table and run records.
 
-Release 1.0 was built and signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
-commit 3c38702 (make signoff run 5, 17 of 17 steps passed). It built partition route run 7 and top route run 14
-with its Vt ECO, whose routed databases are equal byte for byte to partition route run 6 and top route run 13
-after its Vt ECO; partition sign-off run 12 and top sign-off run 10 gave every figure of runs 10 and 8, and its own
-checks gave the same figures as make signoff run 3. The figures below therefore hold for the released database
-under either run name. The package that integration takes is that run's ``make handoff`` (manifests in the
-project's run records, run names 7, 14, 12 and 10).
+RELEASE-RUN-PARAGRAPH
+
+Against release 1.0, integration sees these changes:
+
+* The partition's Liberty views carry pin limits (section Partition pin limits), and the top was built again on
+  them. Its repair now holds the nets into the four copies to the partition's 320 ps slew limit.
+* The top's Vt ECO now times as sign-off does and swaps at a 2 ps margin (29 cells), where release 1.0's swapped
+  260 cells at 10 ps. The top's margins at the pixel port are therefore smaller (section Port budgets).
+* The hand-off package names its release, and ``make handoff`` needs the release and run names.
 
 Outline and placement
 ---------------------
@@ -30,27 +34,33 @@ Outline and placement
      - run
    * - die
      - 362.664 x 278.91 um, core 1.08 to 361.584 um by 1.08 to 277.83 um, fixed at RTL freeze (commit 9bd71c6)
-     - top route run 13
+     - top route run 15
    * - partition
      - 100.449 um square, core 1.026 to 99.414 um by 1.08 to 99.36 um
-     - partition route run 6
+     - partition route run 7
    * - partition copies
      - ``u_sad0`` R0 at (148.32, 33.072), ``u_sad1`` MY at (260.679, 33.072), ``u_sad2`` MX at (148.32,
        145.431), ``u_sad3`` R180 at (260.679, 145.431); channels 11.91 um
-     - top route run 13, ``make check-targets``
+     - top route run 15, ``make check-targets``
    * - sensor
      - 10 x 8 um at (249.685, 135.456), pins facing west, 4 um halo, M1 to M5 blocked over it; 2.14 to 2.21 um
        from the four copies
-     - top route run 13, ``make check-targets``
+     - top route run 15, ``make check-targets``
    * - layers
      - signals M1 to M7, supply mesh M8 and M9; the partitions use M1 to M6
-     - top route run 13
+     - top route run 15
+   * - cells and Vt
+     - 34,682 placed cells at the top, of which 17.5% SLVT; 32,594 in each partition, of which 0.6% SLVT (limit
+       28% at each level)
+     - top sign-off run 11, partition sign-off run 13, ``make check-targets``
    * - LEF
      - pins on M4 (west and east) and M5 (north and south); obstructions on M1 to M9, so nothing may be routed
        over the block
      - ``make handoff``
 
-Coordinates are the lower left corner of each instance, in um from the block's origin.
+Coordinates are the lower left corner of each instance, in um from the block's origin. The ``make
+check-targets`` figures are those of the validation build of release 1.1. The macros, the sensor and every pin
+are where release 1.0 had them.
 
 Pins
 ----
@@ -100,7 +110,7 @@ layer and span (``timing/motion_stats_budgets.rpt``). The spans, in um along the
      - 65.1 to 185.1, 197.1 to 317.1
      - M5
 
-All figures are from top route run 13. The interface document, section Top ports, gives what each port does.
+All figures are from top route run 15. The interface document, section Top ports, gives what each port does.
 
 Clocks
 ------
@@ -122,31 +132,36 @@ Insertion delay as built, from the pin to the mean of the registers' early and l
      - FF
      - run
    * - ``clk`` at the top's 3,987 registers
-     - 506.5 ps
-     - 389.7 ps
-     - 323.7 ps
-     - top sign-off run 8 (TT), ``make handoff`` in make signoff run 3 (SS, FF)
+     - 504.2 ps
+     - 387.6 ps
+     - 321.8 ps
+     - top sign-off run 11 (TT), ``make handoff`` (SS, FF)
    * - ``clk`` at the four partition clock pins (early to late arrival)
-     - 163.5 to 187.3 ps
+     - 162.1 to 185.8 ps
      -
-     - 116.5 to 132.4 ps
-     - ``make handoff`` in make signoff run 3
+     - 114.5 to 131.3 ps
+     - ``make handoff``
    * - ``clk`` inside a partition, pin to its 3,489 registers
      - 318.3 ps
      - 238.7 ps
      - 195.5 ps
-     - partition sign-off run 10 (TT), ``make handoff`` in make signoff run 3 (SS, FF)
+     - partition sign-off run 13 (TT), ``make handoff`` (SS, FF)
    * - ``hclk`` at the top's 105 registers
-     - 91.5 ps
-     - 69.4 ps
-     - 57.7 ps
-     - top sign-off run 8 (TT), ``make handoff`` in make signoff run 3 (SS, FF)
+     - 91.8 ps
+     - 69.7 ps
+     - 58.0 ps
+     - top sign-off run 11 (TT), ``make handoff`` (SS, FF)
 
-The partition figures count from its clock pin with the driving cell that its own SDC puts on ``clk``; timed from
-the top's tree, flat timing puts the copies' port registers 30.9 to 32.1 ps before the top's budget reference at SS
-and 5.1 to 6.3 ps before it at FF (``runs/flat_timing_4.rst``), and ``make check-targets`` puts them 37 to 38 ps
-before the top registers facing them (bound 44.4 ps). The top's registers behind each port group are within 21.4
-ps of their clock's mean at SS (limit 44.4 ps, top sign-off run 8).
+``make handoff`` here is the hand-off of the validation build of release 1.1, whose timing reports read the
+databases and parasitics of top sign-off run 11 and partition sign-off run 13.
+
+The partition figures count from its clock pin with the driving cell that its own SDC puts on ``clk``. Timed from
+the top's tree, flat timing puts the copies' port registers 34.0 to 35.2 ps before the top's budget reference at
+SS and 7.9 to 9.2 ps before it at FF, and ``make check-targets`` puts them 40 to 41 ps before the top registers
+facing them (bound 44 ps). Both are from the validation build of release 1.1. The top's registers behind each
+port group are within 11.8 ps of their clock's mean at SS (limit 44.4 ps, top sign-off run 11). ``make
+check-targets`` gives the spread of the port registers for each clock: 23 ps over the 201 registers of ``clk``
+and 8 ps over the 22 of ``hclk``, with extracted parasitics.
 
 The port budgets below count from the mean arrival at the registers, not from the pin. The SoC's tree must
 therefore bring ``clk`` to the block's pin about 500 ps (SS) ahead of the SoC registers that drive the west and
@@ -156,9 +171,10 @@ tree, so an SoC timing run that uses them sees this directly.
 Port budgets
 ------------
 
-The block was closed against these delays outside it, in the functional mode (``constraints/motion_stats_func.sdc``,
-top route run 13 after its Vt ECO). Slack is the block's own worst figure at the port group, from the hand-off
-timing reports (``make handoff`` in make signoff run 3).
+The block was closed against these delays outside it, in the functional mode
+(``constraints/motion_stats_func.sdc``, top route run 15 after its Vt ECO). Slack is the block's own worst figure
+at the port group, from the hand-off timing reports of the validation build of release 1.1, which agree with top
+sign-off run 11.
 
 .. list-table::
    :header-rows: 1
@@ -174,32 +190,32 @@ timing reports (``make handoff`` in make signoff run 3).
      - ``pix_data``, ``pix_valid``, ``pix_sof``, ``pix_sol``, ``pix_ready``
      - ``clk``
      - 578 / 0 ps (65% of the period)
-     - +18.9 ps (``pix_data``)
-     - +2.5 ps (``pix_data``)
+     - +5.3 ps (``pix_data``)
+     - +1.3 ps (``pix_data``)
    * - east
      - ``res_data``, ``res_valid``, ``res_ready``
      - ``clk``
      - 400 / 0 ps
-     - +54.4 ps (``res_ready``)
-     - +22.6 ps (``res_ready``)
+     - +24.6 ps (``res_ready``)
+     - +13.5 ps (``res_ready``)
    * - north
      - ``ahb_*``, ``hresetn``, ``irq``
      - ``hclk``
      - 1,250 / 0 ps
-     - +741.9 ps (``ahb_rdata``)
-     - +11.0 ps (``ahb_wdata``)
+     - +729.6 ps (``ahb_rdata``)
+     - +8.0 ps (``ahb_wdata``)
    * - north
      - ``rst_n``
      - ``clk``
      - asynchronous, bounded to 888.9 ps from the pin, no hold check
-     - +792.6 ps
+     - +799.8 ps
      -
    * - south
      - ``scan_in``, ``scan_out``
      - ``clk`` (chains 0 to 9), ``hclk`` (chain 10)
      - 2,000 / 0 ps in shift (40% of 5 ns); 100 / 0 ps in functional mode, where the chains are idle
-     - +2,370.3 ps in shift (``scan_out``)
-     - +28.7 ps in shift (``scan_in``)
+     - +2,375.0 ps in shift (``scan_out``)
+     - +27.4 ps in shift (``scan_in``)
 
 ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode and at 1 in shift. The pixel port's budget
 assumes that the ISP's downscaler drives it unregistered from across the ISP. A registered driver gives the
@@ -215,22 +231,80 @@ fans out to the broadcast queue at the top, and ``array_stop``, which feeds only
 
    * - partition ports
      - budget outside, max / min
-     - the top's share (``make check-targets`` in make signoff run 3)
+     - the top's share (``make check-targets``, validation build of release 1.1)
    * - ``bcast_data``, ``bcast_kind``, ``bcast_addr``, ``bcast_valid``, ``rslt_ready``, ``rst_n`` (inputs)
      - 444 / 20 ps
-     - at most 386 ps (``bcast_addr``)
+     - at most 417 ps (``bcast_data``)
    * - ``rslt_data``, ``rslt_valid`` (outputs)
      - 444 / 0 ps
-     - at most 391 ps (``rslt_valid``)
+     - at most 385 ps (``rslt_valid``)
    * - ``bcast_ready`` (output)
      - 660 / 0 ps
-     - 463 ps
+     - 560 ps
    * - ``array_stop`` (input)
      - 622 / 20 ps
-     - 191 ps
+     - 205 ps
    * - ``scan_in``, ``scan_out``
      - 2,500 ps in shift
      -
+
+Partition pin limits
+--------------------
+
+The partition's Liberty views carry limits on its pins, so that the top's repair and any timing run on the views
+hold the nets into and out of each copy to them (``runs/sad_partition_views_1.rst``). Every input has the
+partition's own slew limit. Every output has the load that its port buffer can still drive, less the partition's
+own wire and pin load, and at most the load at which the view's output transition reaches 320 ps. The figures are
+those of the views in the hand-off package (partition route run 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - pins
+     - SS
+     - TT
+     - FF
+   * - every input, ``clk`` included (84 pins): ``max_transition``
+     - 320 ps
+     - 320 ps
+     - 320 ps
+   * - ``rslt_data``, ``rslt_valid``: ``max_capacitance``
+     - 54.64 to 54.69 fF
+     - 84.81 to 84.83 fF
+     - 87.71 to 88.09 fF
+   * - ``bcast_ready``: ``max_capacitance``
+     - 54.69 fF
+     - 83.01 fF
+     - 83.01 fF
+   * - ``scan_out[1]``, ``scan_out[0]``: ``max_capacitance``
+     - 87.12, 87.37 fF
+     - 141.14, 141.29 fF
+     - 180.09, 180.10 fF
+
+At the copies' pins in top route run 15 (its final report after the Vt ECO, worst of the slow and fast corners),
+none of the 476 signal pins is over its limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - figure
+     - worst at the four copies
+     - limit
+   * - input slew
+     - 229.7 ps (``u_sad3/bcast_data[53]``)
+     - 320 ps
+   * - clock slew
+     - 35.4 ps (``u_sad0/clk``)
+     - 320 ps
+   * - output load
+     - 28.47 fF (``u_sad2/scan_out[0]``)
+     - 87.37 fF at that pin, at least 54.64 fF at any output
+
+Release 1.0's views had no such limits. Its top (top route run 14 after its Vt ECO), timed on the new views with
+sign-off's parasitics, has 19 copy inputs over 320 ps (worst 515.6 ps at ``u_sad1/scan_in[0]``), which its
+sign-off did not see, because that checked only the top's own cells.
 
 Resets and sequencing
 ---------------------
@@ -262,8 +336,8 @@ Scan
   ``scan_mode`` is high for the whole of a scan test.
 * The scan flop has only an inverted output, so a chain with an odd number of flops inverts.
 
-Chain lengths as built, traced and shifted by ``make scan-sim-motion_stats`` in make signoff run 3 (18,048 flops,
-2,314 shift cycles, all chains pass):
+Chain lengths as built, traced and shifted by ``make scan-sim-motion_stats`` on top route run 15 after its Vt ECO
+in the validation build of release 1.1 (18,048 flops, 2,314 shift cycles, all chains pass):
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +372,8 @@ Supplies and bump map
 ---------------------
 
 The block takes VDD and VSS from a bump map on M9 and the sensor's VDDS from one dedicated bump. The map is part of
-the hand-off (``motion_stats_bumps.txt``: net, layer and bump centre in um). As built in top route run 13:
+the hand-off (``motion_stats_bumps.txt``: net, layer and bump centre in um). As built in top route run 15, and
+unchanged from release 1.0:
 
 * One VDD and VSS pair every 40 um in both directions, 62 VDD and 63 VSS bumps. Each VSS bump is 6 um east and
   6 um north of its VDD bump.
@@ -324,20 +399,21 @@ activity comes from a run without cell delays, so every figure here is an estima
      - shift
      - run
    * - VDD and VSS, whole block
-     - 278.9 mW
+     - 279.0 mW
      - not measured
-     - top sign-off run 8
+     - top sign-off run 11
    * - of which each partition
      - 50.5 mW
      - not measured
-     - partition sign-off run 10
+     - partition sign-off run 13
    * - VDDS (sensor)
      - 0.27 mW
      - not measured
-     - top sign-off run 8
+     - top sign-off run 11
 
-The block draws 278.9 mW in all (top sign-off run 8). No power figure exists for shift mode. A scan test toggles
-every flop of the block at 200 MHz and should be planned with the SoC's test power budget.
+The block draws 279.0 mW in all (top sign-off run 11, 278.9 mW in release 1.0). No power figure exists for shift
+mode. A scan test toggles every flop of the block at 200 MHz and should be planned with the SoC's test power
+budget.
 
 Static IR drop
 --------------
@@ -359,32 +435,34 @@ sources at the bumps.
      - VDD
      - 1.32% (9.26 mV, at ``u_sad3``)
      - 2%
-     - top sign-off run 8
+     - top sign-off run 11
    * - top
      - VSS
      - 1.34% (9.40 mV, at ``u_sad1``)
      - 2%
-     - top sign-off run 8
+     - top sign-off run 11
    * - top
      - VDDS
      - 0.15% (1.05 mV, at the sensor)
      - 2%
-     - top sign-off run 8
+     - top sign-off run 11
    * - partition
      - VDD
      - 0.54% (3.80 mV)
      - 1%
-     - partition sign-off run 10
+     - partition sign-off run 13
    * - partition
      - VSS
      - 0.60% (4.21 mV)
      - 1%
-     - partition sign-off run 10
+     - partition sign-off run 13
    * - bump to partition cells
      - VSS
      - 1.94% (9.40 plus 4.21 mV, ``u_sad1``)
      - 3%
-     - ``make ir-sum`` in make signoff run 3
+     - ``make ir-sum``, validation build of release 1.1
+
+``make ir-sum`` checked that the top's IR run carried each copy at the partition's sign-off power (50.47 mW).
 
 Alarm latency
 -------------
@@ -407,52 +485,130 @@ edge is M+4. It is shown three ways:
    * - ``make alarm-latency-gates``
      - 7 alarms of 1 to 40 cycles on each copy: last array edge 3 edges after the rise, first array edge 4 edges
        after the fall; passes on all four copies
-     - the final netlists of top sign-off run 8 and partition sign-off run 10 joined, zero delay (make signoff
-       run 3)
+     - the final netlists of top sign-off run 11 and partition sign-off run 13 joined, zero delay (validation
+       build of release 1.1)
    * - ``make flat-timing`` (func)
-     - setup at SS: sensor to ``alarm_capture`` +471.7 ps, ``alarm_capture`` to ``alarm_stop`` +749.9 ps,
-       ``alarm_stop`` to each ``stop_q`` +470.9 to +547.7 ps, ``stop_q`` to the gate's enable +400.0 ps; hold at
-       FF: +31.3, +23.8, +39.4 to +74.5 and +193.8 ps
-     - both levels' sign-off netlists and parasitics (top sign-off run 8, partition sign-off run 10), make
-       signoff run 3
+     - setup at SS: sensor to ``alarm_capture`` +476.8 ps, ``alarm_capture`` to ``alarm_stop`` +759.8 ps,
+       ``alarm_stop`` to each ``stop_q`` +461.7 to +523.2 ps, ``stop_q`` to the gate's enable +399.9 to +400.1
+       ps; hold at FF: +27.5, +22.5, +51.8 to +80.2 and +193.9 ps
+     - both levels' sign-off netlists and parasitics (top sign-off run 11, partition sign-off run 13),
+       validation build of release 1.1
 
-Flat timing passes in every mode and corner, with every hop of the stop timed (``runs/flat_timing_4.rst``).
+Flat timing passes in every mode and corner, with every hop of the stop timed.
+
+Flat timing
+-----------
+
+``make flat-timing`` joins both levels' sign-off netlists and parasitics (top sign-off run 11, partition sign-off
+run 13) and times the whole block, with the four copies flat, in both modes at SS (setup) and FF (hold). In the
+validation build of release 1.1 it passes in every mode and corner, with no failing endpoint and every driver
+annotated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - paths
+     - setup at SS
+     - hold at FF
+   * - whole block, func
+     - +5.3 ps (``pix_data[22]`` to ``u_west/skid_beat[22]``)
+     - +1.3 ps (``pix_data[3]`` to ``u_west/skid_beat[3]``)
+   * - whole block, shift
+     - +2,375.0 ps (to ``scan_out[10]``)
+     - +1.3 ps (``pix_data[3]``)
+   * - into the copies, func
+     - +83.6 ps or more (the core reset into ``u_sad1``)
+     - +46.4 ps or more (``u_sad2``)
+   * - out of the copies, func
+     - +163.5 ps or more (``bcast_ready`` of ``u_sad2``)
+     - +3.3 ps or more (``u_sad2/rslt_data[0]`` to ``u_merge/result[2][0]``)
+
+The whole-block figures equal those of top sign-off run 11, which times the copies on their views.
+
+DRC and LVS
+-----------
+
+Both levels pass DRC and LVS in their sign-off runs, the top on the flat GDS with the partition's layout in each
+copy (top sign-off run 11, partition sign-off run 13). DRC is sampled. On ASAP7 sign-off runs the DRC deck on
+36 of the partition's 121 and 208 of the top's 1,036 10 um windows in each run, so a sign-off run says nothing
+about the windows that it did not draw. Further runs at other seeds on each level's final database raise the
+coverage (see ``runs/drc_sample_1.rst``). Markers in the rules that stock blocks also break are not judged
+(191,570 in 19 rules at the top, 10,636 in 14 rules in the partition). The SRAMs and the sensor are black boxes in
+both checks. The kit has no LVS deck, so LVS traces the metal to the cells' pins and extracts no device, and the
+top's LVS traces to the copies' pins without checking inside them.
 
 Hand-off package
 ----------------
 
-``make handoff`` builds the package from the routed databases and their sign-off runs into ``build/handoff/``,
-one folder a level. It is built, not committed. ``HANDOFF_DIR`` moves it, and the ``HANDOFF_*`` variables in the
-make file name the databases, the sign-off runs and the flat timing reports to take. Each folder has:
+``make handoff`` builds the package from the routed databases and their sign-off runs into ``build/handoff/``, one
+folder a level. It is built, not committed. ``HANDOFF_DIR`` moves it, and the ``HANDOFF_*`` variables in the make
+file name the databases, the sign-off runs and the flat timing reports to take, and the release and run names that
+the package records (``HANDOFF_RELEASE``, ``HANDOFF_RUN_*``, ``HANDOFF_SIGNOFF_RUN_*``). The names have no
+defaults: ``make handoff``, ``make handoff-record`` and a ``make signoff`` that reaches the hand-off steps stop at
+once, with one line for each name that is not given, and ``make handoff-names-bad`` shows each stop. The validation
+build of release 1.1 ran this command:
+
+::
+
+   make handoff HANDOFF_RELEASE=1.1 HANDOFF_RUN_sad_partition="partition route run 7" \
+     HANDOFF_RUN_motion_stats="top route run 15 with its Vt ECO" \
+     HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 13" \
+     HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 11"
+
+Each folder has:
 
 * the GDS (for the top also ``motion_stats_flat.gds``, made by ``make flat-gds``, in which each copy holds the
   partition's layout and only the SRAMs and the sensor stay empty);
 * the LEF and Liberty for the slow, typical and fast corners, each corner written in an OpenROAD session of its
-  own from the functional SDC without a driving cell;
+  own from the functional SDC without a driving cell (the partition's with the pin limits above);
 * the netlist and one SPEF for each of sign-off's extraction corners (SS, TT, FF), both as sign-off timed them;
 * the SDC of each mode (``func``, ``shift``), and under ``timing/`` the same constraints as the timer held them
   at SS and FF, the timing reports of each mode (setup at SS, hold at FF, clock insertion, and the clock at the
   registers of each port group, with sign-off's worst slack beside the report's own) and the pins and port
-  budgets by side;
+  budgets by side, each report headed with the release;
 * for the top, the sensor's LEF and Liberty, the bump map and, under ``flat_timing/``, the flat assembly's
   reports;
-* ``MANIFEST.txt``, which gives each file's size, SHA-256 and the run that made it, and ``SHA256SUMS``.
+* ``MANIFEST.txt``, which begins with the release (``Release: 1.1``) and gives each file's size, SHA-256 and the
+  run that made it, and ``SHA256SUMS``.
 
 ``make handoff`` fails before it builds anything when a level's sign-off run did not read that level's database
 or the partition views that the top was built on, or when a flat timing report is missing or has no verdict. It
 fails at the manifest when a file that it copies differs from the one that sign-off read. ``make handoff-bad``
 shows the first and the third of these on broken inputs. For a release, ``make handoff-record`` copies both
-manifests into ``runs/`` once the package still matches them.
+manifests into ``runs/`` once the package still matches them and its manifests name the release being recorded.
+
+What was run
+------------
+
+For the validation build of release 1.1 we ran, on the databases named above: the top's flow to GDS (top route run
+15) and its Vt ECO, ``make flat-gds``, ``signoff`` with the release bars on the top (top sign-off run 11) and on
+the partition (partition sign-off run 13), ``make flat-timing``, ``make check-targets``, ``make ir-sum``, ``make
+handoff``, ``make scan-sim-motion_stats`` and ``make alarm-latency-gates``. ``make mutants-prove`` ran on the
+committed RTL and proved each of its seven mutants equivalent, the partition's 18 and 90 among them, and each bad
+copy in ``make mutants-prove-bad`` was found different. The partition was not routed again, and only its views were
+written again with the limits. Its scan shift simulation, ``make xcheck`` and ``make exceptions`` were not run in
+this build, because the partition's database and the RTL are those of release 1.0.
 
 Open items
 ----------
 
-Both levels are signed off (partition sign-off run 10, top sign-off run 8, and again in the release run as runs 12
-and 10). What stands against the delivered
+Both levels are signed off (partition sign-off run 13, top sign-off run 11). What stands against the delivered
 database:
 
-* The top's hold at FF is +1.6 ps, on a scan input inside ``u_gradient``, and the pixel inputs' setup at SS
-  +18.9 ps (hold +2.5 ps at FF in the hand-off report). An SoC that drives the pixel port later than the 578 ps
-  budget, or earlier than its 0 ps minimum, takes that from the block.
-* The partition's inputs carry no slew limit in its views; 386 ps was seen at SS in route run 9.
+* The top's setup at SS is +5.3 ps on ``pix_data[22]`` and its hold at FF +1.3 ps on ``pix_data[3]``, both on the
+  pixel inputs (top sign-off run 11, and the same in flat timing and the hand-off reports). An SoC that drives the
+  pixel port later than the 578 ps budget, or earlier than its 0 ps minimum, takes that from the block. The east
+  port's ``res_ready`` has +24.6 ps of setup and +13.5 ps of hold.
+* Out of the copies, flat timing's hold at FF is +3.3 ps (``u_sad2``, ``rslt_data[0]`` to the top's result
+  register, validation build of release 1.1).
+* The copies' port registers are 40 to 41 ps before the top registers facing them in ``make check-targets``
+  (validation build of release 1.1), against a bound of 44 ps.
+* DRC is sampled (section DRC and LVS). For the windows that the further seeded runs cover, see
+  ``runs/drc_sample_1.rst``.
 * No power figure exists for shift mode, and the SRAM powers are estimates.
+
+Closed since release 1.0: the partition's inputs had no slew limit in its views, and 386 ps had been seen at SS
+at the copies' inputs in top route run 9. The views now give every input 320 ps, the top's repair holds the nets
+into the copies to it, and the final report of top route run 15 finds 229.7 ps at worst (section Partition pin
+limits).
