@@ -111,8 +111,8 @@ Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make s
      - ``reset_core`` (passes)
    * - 13
      - The top's IR run has no load for the partitions, which were planned at 88,000 of the 102,000 cells and
-       hold 16 SRAMs (24 mW). As built they place 130,376 of 164,848 cells (partition route run 7, top route
-       run 14 after its Vt ECO). The measured top drop means little.
+       hold 16 SRAMs (24 mW). As built they place 130,376 of 165,058 cells (partition route run 8, top route
+       run 16 after its Vt ECO). The measured top drop means little.
      - serious
      - The top's IR run loads each partition's M6 supply pins with its measured power (cells plus 6 mW of SRAM),
        and the summed drop is checked against 3%.

@@ -12,7 +12,14 @@ together, the summed IR drop, the targets that sign-off does not measure and the
 validation build of release 1.1, which ran those steps on the databases and parasitics of those two sign-off
 runs. Every figure names the run it comes from. The runs are recorded in the project's run table and run records.
 
-RELEASE-RUN-PARAGRAPH
+Release 1.1 was built and signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 32ad8e0 (make signoff run 6, 17 of 17 steps passed, ``runs/signoff_all_4.rst``). It built partition route
+run 8 and top route run 16 with its Vt ECO, whose routed databases are equal byte for byte to partition route run
+7 and top route run 15 after its Vt ECO. Partition sign-off run 14 and top sign-off run 12 gave every figure of
+runs 13 and 11, and its flat timing, targets and summed drop gave the same lines as the validation build. The
+figures below therefore hold for the released database under either run name. The package that integration takes
+is that run's ``make handoff`` (manifests in the project's run records, release 1.1, run names 8, 16, 14 and
+12).
 
 Against release 1.0, integration sees these changes:
 

@@ -542,7 +542,7 @@ Layers, power and IR drop
 * Macro power is 5 mW per ``fakeram7_256x256``, 1.5 mW per ``fakeregfile_128x64`` and 0.3 mW for the sensor.
 * The top's IR run must load each partition's M6 supply pins with that partition's measured power (its cells plus
   6 mW for its four banks). The partitions were planned at 88,000 of the 102,000 cells and place 130,376 of the
-  164,848 as built (see Cells), and they hold 16 of the 24 SRAMs (24 mW), so a top run without them would miss most
+  165,058 as built (see Cells), and they hold 16 of the 24 SRAMs (24 mW), so a top run without them would miss most
   of the current in the mesh. The summed drop from bump to partition cell is then checked against 3%. The reference
   design does the same for its two dies, whose power results go together into one IR run (Zhang et al., section 5.2,
   3D IR-Drop Simulation).
@@ -698,11 +698,13 @@ partitions take 88,000. The specification's size for sign-off is set in the limi
 44,000 cells per partition and 28,000 at the top. Sign-off's size check counts the synthesized netlist without
 buffers and ties, and passes it up to 1.5 times that size (66,000 and 42,000 cells).
 
-As built, the two levels come to 144,805 cells at synthesis without buffers and ties, and 164,848 standard cells
-are placed. All figures here are those of the release build, make signoff run 5. Synthesis is that run's synthesis
-of each level, and final is its routed databases, partition route run 7 and top route run 14 after its Vt ECO.
-``scripts/unit_cells.tcl`` counts both in ``1_synth.odb`` and ``6_final.odb``, and its totals equal sign-off's
-figures ``logic_cells``, ``synth_cells`` and ``placed_cells`` in partition sign-off run 12 and top sign-off run 10.
+As built, the two levels come to 144,805 cells at synthesis without buffers and ties, and 165,058 standard cells
+are placed. The figures are those of the release 1.1 build, make signoff run 6. Synthesis is that run's synthesis
+of each level, and final is its routed databases, partition route run 8 and top route run 16 after its Vt ECO.
+``scripts/unit_cells.tcl`` (``make unit-cells-LEVEL``) counts both in ``1_synth.odb`` and ``6_final.odb``, and its
+totals equal sign-off's figures ``logic_cells``, ``synth_cells`` and ``placed_cells`` in partition sign-off run 12
+and top sign-off run 10 (release 1.0) and in top sign-off run 12. Release 1.0's top placed 34,472 cells; the
+repair on the partition's pin limits and the Vt ECO of release 1.1 account for the 210 more.
 SRAMs, the sensor and the partition instances are not counted. The final counts also leave out taps and end caps,
 fill and decap.
 
@@ -729,18 +731,18 @@ fill and decap.
      - 14,000
      - 28,837
      - 30,908
-     - 34,472
+     - 34,682
    * - both levels
      - 102,000
      - 144,805
      - 154,884
-     - 164,848
+     - 165,058
 
 Against the specification's size, the partition holds 28,992 of its 44,000 cells (66%) at synthesis and places
-32,594. The top is 837 cells (3%) above its 28,000 at synthesis and places 34,472. It passes sign-off's size
+32,594. The top is 837 cells (3%) above its 28,000 at synthesis and places 34,682. It passes sign-off's size
 check, which allows 42,000 (top sign-off run 10: "28837 cells (at most 42000), buffers and ties aside; 28000
 planned"). The limits stay as they are. The final databases also hold 1,697 taps and end caps, 19,057 fill and
-18,519 decap cells in each partition, and 9,335, 23,786 and 119,403 at the top.
+18,519 decap cells in each partition, and 9,335, 24,060 and 119,276 at the top.
 
 The plan gave only a total for each level, so the units below are measured against those totals. At final a
 unit's count includes the repair and hold buffers placed under its name. The clock tree and the other repair and
@@ -809,47 +811,47 @@ hold buffers carry no unit name and are counted with the level's own logic.
    * - ``u_gradient``
      - 11,621
      - 575
-     - 11,349
+     - 11,347
    * - ``u_merge``
      - 4,087
      - 235
-     - 4,109
+     - 4,078
    * - ``u_ring``
      - 3,593
      - 293
-     - 5,173
+     - 5,359
    * - ``u_row_store``
      - 3,522
      - 380
-     - 3,614
+     - 3,609
    * - ``u_scheduler``
      - 1,977
      - 172
-     - 1,883
+     - 1,879
    * - ``u_broadcast``
      - 1,779
      - 137
-     - 1,735
+     - 1,739
    * - ``u_east``
      - 1,223
      - 83
-     - 1,297
+     - 1,296
    * - ``u_west``
      - 941
      - 65
-     - 1,040
+     - 1,037
    * - ``u_normalize``
      - 800
      - 49
-     - 837
+     - 818
    * - ``u_ahb``
      - 692
      - 52
-     - 686
+     - 690
    * - ``u_core_status``
      - 655
      - 26
-     - 642
+     - 638
    * - ``u_reset_sync``
      - 4
      - 0
@@ -857,11 +859,11 @@ hold buffers carry no unit name and are counted with the level's own logic.
    * - top's own logic (alarm flops, ``rst_core_n``), clock tree, hold and repair buffers
      - 14
      - 4
-     - 2,103
+     - 2,188
    * - total
      - 30,908
      - 2,071
-     - 34,472
+     - 34,682
 
 The gradient unit works on each beat in the cycle in which the row store accepts it. The new beat is the bottom row
 of its window and the row buffers return the two rows above in the same cycle, so the unit takes eight pixels in
@@ -885,7 +887,7 @@ The rest of the top is 19,287 cells at synthesis, which is itself above the plan
 merge (608 flops, most of them in the four partition results, the row queue, a four-entry 64-bit record queue and
 the two 28-bit products by 17,772 for the row mean), the frame ring's logic (a 192-bit word assembly with the
 pending beat, and a five-way 256-bit read selection) and the row store's logic (twelve 32-bit row timestamps and
-the selection of the three buffer outputs). At final ``u_ring`` holds 1,580 more buffers than at synthesis, from
+the selection of the three buffer outputs). At final ``u_ring`` holds 1,766 more cells than at synthesis, from
 timing and hold repair.
 
 Partition area

@@ -71,3 +71,7 @@ eco,motion_stats,14,3c38702,18.90,0,1.61,0,0,4512.2,,make signoff run 5; Vt ECO 
 route,motion_stats,15,32ad8e0,,,,,0,,,top built again on the partition views with pin limits (partition route run 7); working tree equal to commit 32ad8e0 in every file that the flow reads; 370437 um of wire; 0 markers; final report: 0 of 476 copy pins over their limits (worst input slew 229.7 ps)
 final,sad_partition,13,32ad8e0,31.67,0,9.63,0,0,4333.5,,sign-off of partition route run 7 before top sign-off run 11; SIGNOFF PASS with the release bars (29 passed); every figure equal to run 12
 eco,motion_stats,15,32ad8e0,5.33,0,1.32,0,0,4532.4,,Vt ECO at a 2 ps margin on route run 15 (29 cells; the stage read -3.14 ps before and +5.46 after); top sign-off run 11 SIGNOFF PASS with the release bars (30 passed); IR 1.32%/1.34%/0.15%; power 279.0 mW; clock slew 25.7 ps
+route,sad_partition,8,32ad8e0,,,,,0,,,make signoff run 6 (release 1.1) from a clean checkout; 6_final.odb equal byte for byte to partition route runs 6 and 7; views with pin limits
+final,sad_partition,14,32ad8e0,31.67,0,9.63,0,0,4333.5,,make signoff run 6 on partition route run 8; SIGNOFF PASS (29 passed) with the release bars; every figure equal to run 13 but the bench's wall time
+route,motion_stats,16,32ad8e0,,,,,0,,,make signoff run 6 on partition route run 8; 370437 um of wire; 0 markers
+eco,motion_stats,16,32ad8e0,5.33,0,1.32,0,0,4532.4,,make signoff run 6; Vt ECO on route run 16 (the same 29 cells); 6_final.odb equal byte for byte to route run 15 after its Vt ECO; top sign-off run 12 SIGNOFF PASS with the release bars (30 passed); 17 of 17 steps passed
