@@ -539,8 +539,10 @@ DRC and LVS
 Both levels pass DRC and LVS in their sign-off runs, the top on the flat GDS with the partition's layout in each
 copy (top sign-off run 11, partition sign-off run 13). DRC is sampled. On ASAP7 sign-off runs the DRC deck on
 36 of the partition's 121 and 208 of the top's 1,036 10 um windows in each run, so a sign-off run says nothing
-about the windows that it did not draw. Further runs at other seeds on each level's final database raise the
-coverage (see ``runs/drc_sample_1.rst``). Markers in the rules that stock blocks also break are not judged
+about the windows that it did not draw. Further runs at other seeds on each level's final database, all clean,
+bring the windows checked to 102 of the partition's 121 (20 seeds) and 785 of the top's 1,036 (14 seeds), 84.3%
+and 75.8% (``runs/drc_sample_1.rst``); most of the partition's unchecked windows lie over its register-file
+banks. Markers in the rules that stock blocks also break are not judged
 (191,570 in 19 rules at the top, 10,636 in 14 rules in the partition). The SRAMs and the sensor are black boxes in
 both checks. The kit has no LVS deck, so LVS traces the metal to the cells' pins and extracts no device, and the
 top's LVS traces to the copies' pins without checking inside them.
@@ -611,8 +613,8 @@ database:
   register, validation build of release 1.1).
 * The copies' port registers are 40 to 41 ps before the top registers facing them in ``make check-targets``
   (validation build of release 1.1), against a bound of 44 ps.
-* DRC is sampled (section DRC and LVS). For the windows that the further seeded runs cover, see
-  ``runs/drc_sample_1.rst``.
+* DRC is sampled (section DRC and LVS). 19 of the partition's 121 windows and 251 of the top's 1,036 were drawn
+  by no run (``runs/drc_sample_1.rst``).
 * No power figure exists for shift mode, and the SRAM powers are estimates.
 
 Closed since release 1.0: the partition's inputs had no slew limit in its views, and 386 ps had been seen at SS

@@ -22,3 +22,19 @@ release's row is completed in the commit that records its run.
      - 2026-12-21
      - first release
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
+   * - 1.1
+     - the commit that adds this row; its hash follows in the next commit
+     - make signoff run 6 on commit 32ad8e0 (``runs/signoff_all_4.rst``): partition route run 8 and sign-off run
+       14, top route run 16 with its Vt ECO and sign-off run 12
+     - 2026-12-22
+     - corrections to the 1.0 hand-off: pin limits in the partition's views and the top built again on them, the
+       ECO stages timed as sign-off times (Vt ECO margin 2 ps), partition mutants 18 and 90 proved equivalent, the
+       specification's cells as built, required hand-off names with the release in the manifests, the picture by
+       unit, a port-register spread for each clock, DRC coverage beyond sign-off's sample
+     - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
+
+Release 1.1's commit differs from commit 32ad8e0, which the run was made on, in the records and documents
+(``runs/``, ``doc/``, the README), in a target that ``make signoff`` does not run (``make partition-pins-bad``,
+added to ``mk/flow_top.mk`` with ``flow/motion_stats/partition_pins_bad.tcl``) and in ``scripts/drc_windows.py``,
+which no step reads. Release 1.0's
+commit likewise differs from commit 3c38702, which its run was made on, in ``runs/``, ``doc/`` and the README.

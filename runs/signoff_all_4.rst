@@ -1,5 +1,5 @@
 Make signoff, run 6: the release 1.1 run
-=======================================
+========================================
 
 What ran
 --------

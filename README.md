@@ -10,98 +10,131 @@ sensor; four copies of the hardened partition `sad_partition` do the search. The
 
 ![Routed top level](runs/motion_stats_route.png)
 
-The picture is the routed top (`motion_stats` route run 13 after its Vt ECO, `make picture-motion_stats
-PICTURE_DATABASE=6_final.odb`): the ring in two upright columns of SRAMs 1.08 um apart, the row buffers at the west
-pins, the four 100.449 um partitions in a mirrored 2x2 cluster with the sensor at the channel crossing, and the M8
-and M9 mesh. `runs/sad_partition_route.png` draws partition route run 6 by unit. Both databases are equal byte
-for byte to the released ones (top route run 14 after its Vt ECO, partition route run 7).
+The picture is the routed top of release 1.1 (top route run 16 after its Vt ECO, `make picture-motion_stats
+PICTURE_DATABASE=6_final.odb PICTURE_FILE=runs/motion_stats_route.png`), with each standard cell coloured by the
+top-level unit that holds it. Rings 3 and 4 stand at the west with the three row buffers against them near the pixel
+pins, and rings 0 to 2 form a column further east. The gradient unit fills the space around the west column, and
+the scheduler and ring logic lie between the two columns. The four 100.449 um partitions form a mirrored 2x2
+cluster (R0, MY, MX, R180) with the sensor and its 4 um halo at the channel crossing, and the broadcast, result
+merge and east port run along the channels. Pins are drawn as stubs: pixels west, results east, AHB-Lite, interrupt,
+clock and reset north, scan south. The M8 and M9 mesh is left out; `PICTURE_MESH=yes` draws it over the same
+picture (`runs/motion_stats_route_mesh.png`). `runs/sad_partition_route.png` draws partition route run 6 by unit.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`): both levels are signed off with the release bars from one `make signoff` run on a
-clean checkout.** `make signoff SIGNOFF_FLAGS=--release` ran whole from a fresh clone of commit 3c38702, with
-`build/` an empty link and an empty `HOME` (make signoff run 5, 3 h 08 min, `runs/signoff_all_3.rst`). It built
-partition route run 7 and top route run 14 with its Vt ECO, and all 17 steps passed: partition sign-off run 12
-and top sign-off run 10 both end in SIGNOFF PASS (29 and 30 checks passed), and flat timing, scan shift, the
-four-state run, the targets, the summed IR drop, the exception checks, the alarm stop on the final netlists, the
-mutant proofs and the hand-off of both levels pass. The tag `v1.0` is on the commit that records that run; it
-differs from commit 3c38702 only in `runs/`, `doc/` and this README.
+Releases are listed in `doc/releases.rst` (version, commit, make signoff run, what changed). A clone holds no
+tags, so the table names each release's commit.
 
-The run repeats the earlier ones exactly: both routed databases are equal byte for byte to those of make signoff
-runs 2 to 4 (partition route run 6, top route run 13 after its Vt ECO), and every sign-off figure equals those of
-partition sign-off run 10 and top sign-off run 8 except the bench's wall time. How the design got there:
+**Release 1.1: both levels are signed off with the release bars from one `make signoff` run on a clean
+checkout.** `make signoff SIGNOFF_FLAGS=--release`, with the release and run names that it now requires, ran whole
+from a fresh clone of commit 32ad8e0, with `build/` an empty link and an empty `HOME` (make signoff run 6, 2 h 31
+min, `runs/signoff_all_4.rst`, summary log `runs/signoff_all_4.log`). It built partition route run 8 and top route
+run 16 with its Vt ECO, and all 17 steps passed: partition sign-off run 14 and top sign-off run 12 both end in
+SIGNOFF PASS (29 and 30 checks passed), and flat timing, scan shift, the four-state run, the targets, the summed IR
+drop, the exception checks, the alarm stop on the final netlists, the mutant proofs and the hand-off of both levels
+pass. The routed databases are equal byte for byte to those of the validation build that came before it
+(partition route run 7, top route run 15 after its Vt ECO), and every sign-off figure equals that build's
+(partition sign-off run 13, top sign-off run 11) except the bench's wall time. The partition's database is the
+same file as in release 1.0. Release 1.0 stays buildable from commit 27d4a33.
 
-- make signoff run 2 (commit c449384, `runs/signoff_all_2.rst`) built partition route run 6, whose hold repair holds
-  the paths from the array's gated clock branch to its free branch 20 ps over their hold check
-  (`runs/sad_partition_hold_1.rst`), and signed it off; top route run 13 missed setup at SS by 3.9 ps on two
-  endpoints (`u_scheduler/timestamp_slot[0]` to `u_merge/row_queue[1][24]`).
-- The Vt ECO stage (`make eco-vt-motion_stats`, a step of `make signoff` after the top's finishing stage) swaps the
-  cells of every path under 10 ps at SS one Vt flavour faster on the routed database, which moves no wire. On
-  route run 13 (and run 14) it swaps 260 cells from RVT to LVT; make signoff runs 3 and 4 ran it and every later
-  step on run 2's databases and passed.
-- The tally of runs 2 and 3 counted a passing sign-off run as failed; commit ec69294 fixes that, and
-  `make signoff-tally-test`, which CI runs, shows it.
+Release 1.1 corrects the release 1.0 hand-off:
 
-**Not used**: the ECO stages that route (`make eco-sad_partition`, `make eco-motion_stats`): the partition's left
-four corner-spacing markers that the router does not see (`runs/sad_partition_eco_1.rst`), and the top's was never
-run through its router. No level needs them.
+- **Partition pin limits.** The partition's views now carry `max_transition` (320 ps, its own slew limit) on every
+  signal input and a `max_capacitance` on every output, from its port buffer's spare load and the view's own
+  transition at 320 ps (`flow/lib/view_limits.tcl`, `runs/sad_partition_views_1.rst`). Release 1.0's top, timed
+  on these views with sign-off's parasitics, had 19 copy inputs over 320 ps (worst 515.6 ps at
+  `u_sad1/scan_in[0]`), which its sign-off could not see. The top was built again on the new views: the final
+  report of top route run 16 reads 0 of 476 copy pins over their limits, worst input slew 229.7 ps
+  (`u_sad3/bcast_data[53]`) and worst output load 28.47 fF of 87.37 (`u_sad2/scan_out[0]`), and sign-off's
+  electrical check now holds those pins too.
+- **Flow timing agrees with sign-off.** The Vt ECO read the top's setup 17 ps worse than sign-off (-20.7 against
+  -3.9 ps) because u_ring's 1.6 net derate for global-route repair stayed in every later SDC and the port delays'
+  reference register was chosen before the parasitics were read. The ECO stages now clear the derates and read the
+  SDC after the SPEF; over the 542 worst endpoints setup then agrees within 0.27 ps and hold within 0.25 ps
+  (`runs/motion_stats_timing_compare_1.rst`), so the Vt ECO's margin is 2 ps. On top route run 16 it read -3.14 ps
+  before and +5.46 ps after 29 swaps, where top sign-off run 12 reads +5.3 ps. The repair margins of the main flow
+  stay as they were, for the reasons in that record.
+- **Mutants 18 and 90** of the partition are proved equivalent by `make mutants-prove`, each with a bad copy that
+  must fail. No scene can show mutant 18: the row before a scored row 7 always has the same group and vertical
+  offset (`runs/sad_partition_mutants.rst`).
+- **Planned size.** The specification (section Sizes and margins, Cells) gives each unit's cells as built beside
+  the plan's 22,000 and 14,000.
+- **Hand-off names** are required on the command line, with the release (`HANDOFF_RELEASE`), and the manifests
+  name it; `make signoff` refuses to start without them (`make handoff-names-bad`, in CI).
+- **Picture** by unit without the mesh (above); **check-targets** gives each clock its own port-register spread;
+  comments that said what the code does not do are corrected.
+- **DRC sample.** Sign-off runs the flow's deck on 36 of the partition's 121 windows and 208 of the top's 1,036 in
+  each run. Further seeds ran on both final databases (`runs/drc_sample_1.rst`). With 20 seeds on the partition
+  and 14 on the top, every run clean, 102 of the partition's 121 windows and 785 of the top's 1,036 have been
+  checked (84.3% and 75.8%; 73.8% and 66.9% of the area counted 1 um inside each clip). Most of the partition's
+  unchecked windows lie over its register-file banks.
 
-**RTL freeze is declared at commit 9bd71c6** (`runs/rtl_freeze.rst`). Since then `rtl/` has not changed, and a
-change to it must come as an ECO. Outlines: the partition is a 100.449 um square (core 1.026 to 99.414 by 1.08 to
-99.36 um), and the top die is 362.664 x 278.91 um (core 1.08 to 361.584 by 1.08 to 277.83 um), both fixed in
-their flow configurations and held by the locked die-area goals. The partition's port budgets, set from the top
-floorplan, are half the period at every port except `bcast_ready` (660 ps for the top) and `array_stop` (622 ps
-for the top).
+Before and after, worst paths at SS (setup) and FF (hold), sign-off's parasitics:
 
-Figures come from the runs named in the right-hand column (records in `runs/`, rows in `runs/runs.csv` and
-`runs/signoff.csv`), all of make signoff run 5 at commit 3c38702: partition route run 7, partition sign-off run
-12, top route run 14 after its Vt ECO, top sign-off run 10 and the own checks of that run.
+| check | release 1.0 (make signoff run 5: top route run 14, top sign-off run 10) | release 1.1 (make signoff run 6: top route run 16, top sign-off run 12) |
+|---|---|---|
+| partition setup / hold | +31.7 ps / +9.6 ps (partition sign-off run 12) | +31.7 ps / +9.6 ps (partition sign-off run 14, same database) |
+| top setup | +18.9 ps, `pix_data[61]` | +5.3 ps, `pix_data[22]` to `u_west/skid_beat[22]` |
+| top hold | +1.6 ps, `u_gradient` scan input | +1.3 ps, `pix_data[3]` to `u_west/skid_beat[3]` |
+| flat timing func setup / hold | +18.9 ps / +1.6 ps | +5.3 ps / +1.3 ps |
+| flat timing, out of the copies (hold) | +4.2 ps | +3.3 ps (`u_sad2/rslt_data[0]` into `u_merge`) |
+| flat timing shift setup / hold | +2,370.3 ps / +1.6 ps | +2,375.0 ps / +1.3 ps |
+| Vt ECO | 260 cells swapped at a 10 ps margin (203 RVT to LVT, 57 LVT to SLVT) | 29 cells at a 2 ps margin |
+
+The top's setup is now what the flow's timer asks for and no more: release 1.0's +18.9 ps came from swaps that
+the ECO's wrong reading asked for. Both pixel-port figures sit on the port's narrow window between hold at FF and
+setup at SS.
+
+Figures come from the runs named in the right-hand column (records in `runs/`, rows in `runs/runs.csv`). All of
+them come from make signoff run 6 at commit 32ad8e0: partition route run 8, partition sign-off run 14, top route
+run 16 after its Vt ECO, top sign-off run 12 and the own checks of that run.
 
 | target (from the requirements) | measured | run |
 |---|---|---|
 | 64 cycles per column group | 384 cycles per block, 6 groups at `SAD_COLUMNS` = 12 | bench workload, every sign-off run |
-| partition cells (22,000 planned, limit 44,000) | 30,994 at synthesis | partition sign-off run 12 |
-| top cells (14,000 planned, limit 28,000) | 30,908 at synthesis, within the size check; 144,805 placed cells over both levels | top sign-off run 10 |
+| partition cells (22,000 planned; the specification's 44,000, which sign-off passes up to 1.5 times) | 28,992 at synthesis without buffers and ties (30,994 with them), 32,594 placed | partition sign-off run 14 |
+| top cells (14,000 planned; the specification's 28,000, which sign-off passes up to 42,000) | 28,837 at synthesis without buffers and ties (30,908 with them), 837 over 28,000 and within the size check; 34,682 placed | top sign-off run 12 |
 | bench on RTL, nine runs | all pass | `make sim`, CI, every sign-off run |
-| RTL against the netlists | pass at both levels | partition sign-off run 12, top sign-off run 10 |
-| mutants (release bars) | partition 27 of 30 and 17 of 20 by its bench (the top bench's nine tests), which is what a release counts, 29 and 19 with the unit bench added; top 28 of 30 and 16 of 20; the top's six earlier survivors: five proved equivalent (`make mutants-prove`), mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs 12 and 10, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
-| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 12 and 10 |
-| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 12 |
-| top setup and hold, extracted, both modes, SS and FF | +18.9 ps setup at SS (pixel inputs), +1.6 ps hold at FF (`u_gradient` scan input) | top sign-off run 10 |
-| flat timing across both levels | pass in func and shift: +18.9 ps setup at SS and +1.6 ps hold at FF (func), +2,370.3 and +1.6 ps (shift); out of the copies +4.2 ps of hold and more | `make flat-timing`, make signoff run 5 |
-| alarm stop in flat timing | the three hops and the four gate enables timed: +400.0 ps or more of setup at SS, +23.8 ps or more of hold at FF | `make flat-timing`, make signoff run 5 |
-| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates`, make signoff run 5 |
-| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 12 |
-| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 10 |
-| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum`, make signoff run 5 |
-| slew and capacitance | partition pass; top pass, worst 264.3 ps of 320 at SS and 10.2 fF of 15 | sign-off runs 12 and 10 |
-| clock slew, 60 ps at TT | partition 23.3 ps; top 23.9 ps | sign-off runs 12 and 10 |
-| port-register skew (5% of the period) | partition 24.9 ps, top 21.4 ps, against 44.4 ps | sign-off runs 12 and 10 |
-| DRC and LVS | pass at both levels (the top on the flat GDS) | sign-off runs 12 and 10 |
-| router markers | 0 at both levels | sign-off runs 12 and 10 |
-| power on the workload | 278.9 mW (each partition 50.5 mW) | top sign-off run 10 and partition sign-off run 12 |
-| SLVT at most 28% | partition 0.6%, top 17.8% | `make check-targets`, make signoff run 5 |
+| RTL against the netlists | pass at both levels | partition sign-off run 14, top sign-off run 12 |
+| mutants (release bars) | partition 27 of 30 and 17 of 20 by its bench (the top bench's nine tests), which is what a release counts, 29 and 19 with the unit bench added, survivors 18 and 90 proved equivalent by `make mutants-prove`; top 28 of 30 and 16 of 20; the top's six earlier survivors: five proved equivalent, mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs 14 and 12, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
+| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 14 and 12 |
+| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 14 |
+| top setup and hold, extracted, both modes, SS and FF | +5.3 ps setup at SS, +1.3 ps hold at FF (pixel inputs) | top sign-off run 12 |
+| flat timing across both levels | pass in func and shift: +5.3 ps setup at SS and +1.3 ps hold at FF (func), +2,375.0 and +1.3 ps (shift); into the copies +83.6 ps of setup and +46.4 ps of hold or more, out of them +163.5 and +3.3 ps or more | `make flat-timing` in make signoff run 6 |
+| alarm stop in flat timing | the three hops and the four gate enables timed: +399.9 ps or more of setup at SS, +22.5 ps or more of hold at FF | `make flat-timing` in make signoff run 6 |
+| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates` in make signoff run 6 |
+| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 14 |
+| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 12 |
+| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum` in make signoff run 6 |
+| slew and capacitance | partition pass; top pass, worst 275.3 ps of 320 at SS and 9.0 fF of 15, the copies' pins included (worst 229.7 ps and 28.47 fF in the flow's final report) | sign-off runs 14 and 12 |
+| clock slew, 60 ps at TT | partition 23.3 ps; top 25.7 ps | sign-off runs 14 and 12 |
+| port-register skew (5% of the period) | partition 24.9 ps, top 11.8 ps (`clk`) and 5.1 ps (`hclk`), against 44.4 ps | sign-off runs 14 and 12 |
+| DRC (a sample of windows) and LVS | pass at both levels (the top on the flat GDS); DRC on 36 of 121 and 208 of 1,036 windows a run, 102 of 121 and 785 of 1,036 windows checked over 21 and 15 runs, every run clean | sign-off runs 14 and 12, `runs/drc_sample_1.rst` |
+| router markers | 0 at both levels | sign-off runs 14 and 12 |
+| power on the workload | 279.0 mW (each partition 50.5 mW) | top sign-off run 12 and partition sign-off run 14 |
+| SLVT at most 28% | partition 0.6%, top 17.5% | `make check-targets` in make signoff run 6 |
 | partition square at 54% | 100.449 um square, 54.25% at the start | `make check-targets` |
 | channels at most 12 um | 11.91 um | `make check-targets` |
 | sensor within 20 um of each partition, 4 um halo, M1-M5 blockage | 2.14 to 2.21 um, halo and blockage present | `make check-targets` |
-| port-register clocks across the levels (5% of the period) | copies' registers 37 to 38 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets`, make signoff run 5 |
-| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 5 |
-| no unknown control output after reset | pass | `make xcheck` |
+| port-register clocks across the levels (5% of the period) | copies' registers 40 to 41 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets` in make signoff run 6 |
+| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 6 |
+| no unknown control output after reset | pass | `make xcheck`, make signoff run 6 |
 
-Noticed and not acted on: the top's hold at FF is +1.6 ps, on a scan input inside `u_gradient`, and its setup
-at SS +18.9 ps at the pixel inputs, which leaves little room for a change at the top. The partition's clock
-reaches its port registers about 305 ps after its pin at SS (328 ps counted with the buffer that its own SDC puts
-on `clk`), and a tree trial cut it by 97 ps at global route (`runs/sad_partition_cts_1.rst`), but it needs both
-levels built again and is not in the flow. The Vt ECO's own extraction read the top's setup 17 ps worse than
-sign-off did (-20.7 against -3.9 ps), so its 10 ps margin left 18.9 ps at sign-off. The top's SDC bounds the
-sensor's asynchronous pins with a `set_max_delay` that sign-off drops, because the sensor's views have no arc to
-those pins; flat timing applies it again. The partition's inputs are not slew-limited by its views (386 ps seen in
-route run 9). Two partition mutants survive every bench (`runs/sad_partition_mutants.rst`), without a test or a
-proof. The hand-off manifests in `runs/` are those of make signoff run 5, whose run names were given on its
-command line (the defaults in `mk/handoff.mk` still name the runs of commit f7e5d1c). `runs/signoff.csv` holds the
-figures of partition sign-off run 12 and top sign-off run 10. `make -n test` stops at `signoff-tally-test`,
-because a dry run does not run the tally's stand-in steps; the real run passes. The flow was shown to repeat at
-its fixed thread counts on this machine only.
+Noticed and not acted on: the top's setup at SS (+5.3 ps) and hold at FF (+1.3 ps) both sit on the pixel inputs,
+which leaves little room for a change at the top. The partition's views carry scalar setup and hold constraints,
+written at the SDC's driving cell, so a slower input slew than that (up to 229.7 ps at the copies now) is not priced
+in the top's timing; flat timing, which times the partition's netlist, reads +83.6 ps of setup into the copies.
+The copies' registers are 40 to 41 ps ahead of the top registers facing them, against a bound of 44 ps. The
+partition's clock reaches its port registers about 305 ps after its pin at SS (328 ps counted with the buffer that
+its own SDC puts on `clk`), and a tree trial cut it by 97 ps at global route (`runs/sad_partition_cts_1.rst`), but it
+needs both levels built again and is not in the flow; the top's `PARTITION_INSERTION` (345 ps) is still the figure
+of partition route run 4. The top's SDC bounds the sensor's asynchronous pins with a `set_max_delay` that sign-off
+drops, because the sensor's views have no arc to those pins; flat timing applies it again. The flow writes
+global route's u_ring derate into every later stage's SDC; the ECO stages clear it, and no other stage times after
+global route. The partition's routed ECO now constrains as the top's does, but was not run after that change. The
+size of the top (837 cells over the specification's 28,000 at synthesis) passes only by sign-off's 1.5 times
+allowance. `make -n test` stops at `signoff-tally-test`, because a dry run does not run the tally's stand-in steps;
+the real run passes. The flow was shown to repeat at its fixed thread counts on this machine only.
 
 ## Layout of the repository
 
@@ -116,7 +149,7 @@ its fixed thread counts on this machine only.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the Tcl flow library and each level's setup, floorplan, grid, scan and clock scripts (ORFS) |
 | `signoff/`, `designs/` | the `signoff` configurations (limits are the specification's) and design descriptions |
-| `doc/` | specification, interface, design review, integration notes, band protocol and reference model notes |
+| `doc/` | specification, interface, design review, integration notes, release table, band protocol and reference model notes |
 | `runs/` | the run table `runs.csv`, run records and pictures |
 
 ## Tools
@@ -130,7 +163,7 @@ is built; it may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage, the exception checks, model tests, the partition flow through global placement with its checks, the early `signoff` runs of both levels, the floorplan check |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage, the exception checks, model tests, the partition flow through global placement with its checks, the early `signoff` runs of both levels, the floorplan check, the tally test and the hand-off names' stop |
 | `make sim` | all bench runs with Verilator; `make sim-c13 sim-c16 sim-c20` run the workload at other sizes |
 | `make unit-sim` | the partition unit bench at C = 12, 13, 16 and 20 |
 | `make alarm-stop` | the four-cycle alarm stop and release on the array clocks |
@@ -140,7 +173,7 @@ is built; it may be a link to a cache folder.
 | `make abstract-sad_partition` | the partition to GDS (six threads), then its LEF and its Liberty, one corner a session |
 | `make gds-motion_stats` | the top to GDS (eight threads), on the partition's views |
 | `make eco-sad_partition`, `make eco-motion_stats` | the routed ECO of a level (extraction, repair of slew, setup and hold, routing of the changed nets with every other net held), then fill, final report and GDS; `ECO_REROUTE` names a sign-off routing report whose nets the partition's ECO routes again |
-| `make eco-vt-motion_stats` | the top's Vt ECO on the routed database: every path under 10 ps at SS one Vt flavour faster, no wire moved, then fill, final report and GDS; a step of `make signoff` |
+| `make eco-vt-motion_stats` | the top's Vt ECO on the routed database: every path under 2 ps at SS one Vt flavour faster, no wire moved, then fill, final report and GDS; a step of `make signoff` |
 | `make picture-motion_stats`, `make picture-sad_partition` | the layout pictures in `runs/` |
 | `make bump-sources` | rewrite `signoff/motion_stats.power.toml` from the top floorplan's bump map |
 | `make flat-gds` | the flat GDS, with the partition's layout in each copy and the sensor and SRAMs as black boxes |
@@ -148,11 +181,14 @@ is built; it may be a link to a cache folder.
 | `make scan-sim-sad_partition`, `make scan-sim-motion_stats` | a shift through every scan chain of the placed or routed netlist |
 | `make xcheck` | the four-state Icarus run, in which no control output may be unknown after reset |
 | `make alarm-latency-gates` | the alarm's stop and release edges counted on the final netlists of both levels joined |
-| `make mutants-prove` | the equivalence proofs of the top's surviving mutants; an undecided proof fails |
+| `make mutants-prove`, `make mutants-prove-bad` | the equivalence proofs of the surviving mutants of both levels, and the non-equivalent copies that must fail; an undecided proof fails |
 | `make check-targets` | the targets that `signoff` does not measure (SLVT share, start utilization, channels, sensor distance and halo, port-register clocks and port budgets across the levels) |
 | `make ir-sum` | the top's drop at each partition's supply pins plus the partition's own drop, against 3%; fails when the top's IR run did not carry each copy at the partition's sign-off power (`make ir-sum-bad-power`) |
-| `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF and SDC of each level, timing reports, budgets, flat timing logs and the flat GDS under `build/handoff/`, with a checked manifest |
-| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 3 h 08 min in make signoff run 5. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally |
+| `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF and SDC of each level, timing reports, budgets, flat timing logs and the flat GDS under `build/handoff/`, with a checked manifest; needs `HANDOFF_RELEASE` and the run names of `mk/handoff.mk` (`make handoff-names-bad` shows the stop without them) |
+| `make partition-pins-bad` | the report of the copies' pin slews and loads, which the top's flow prints at placement, global route and the final report, on a view without limits, which it must refuse |
+| `make unit-cells-sad_partition`, `make unit-cells-motion_stats` | cells by unit in a level's database (`UNIT_STAGE`, default `6_final`), as the specification's cell table counts them |
+| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 2 h 31 min in make signoff run 6. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally. It refuses to start without the hand-off names, for example `make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.1 HANDOFF_RUN_sad_partition="partition route run 8" HANDOFF_RUN_motion_stats="top route run 16 with its Vt ECO" HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 14" HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 12"` |
 
 Each own check has a `-bad` target that feeds it a broken input and passes only when the check fails for the
-right reason. The CI entry point is `.ci/run`, which calls `make test`.
+right reason. `scripts/drc_windows.py` lists the windows that sampled DRC runs have checked, from their window
+clips; it counts and judges nothing. The CI entry point is `.ci/run`, which calls `make test`.
