@@ -23,7 +23,7 @@ release's row is completed in the commit that records its run.
      - first release
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
    * - 1.1
-     - the commit that adds this row; its hash follows in the next commit
+     - a53ab6c
      - make signoff run 6 on commit 32ad8e0 (``runs/signoff_all_4.rst``): partition route run 8 and sign-off run
        14, top route run 16 with its Vt ECO and sign-off run 12
      - 2026-12-22

@@ -23,7 +23,7 @@ picture (`runs/motion_stats_route_mesh.png`). `runs/sad_partition_route.png` dra
 ## Status
 
 Releases are listed in `doc/releases.rst` (version, commit, make signoff run, what changed). A clone holds no
-tags, so the table names each release's commit.
+tags, so the table names each release's commit: release 1.0 is commit 27d4a33 and release 1.1 is commit a53ab6c.
 
 **Release 1.1: both levels are signed off with the release bars from one `make signoff` run on a clean
 checkout.** `make signoff SIGNOFF_FLAGS=--release`, with the release and run names that it now requires, ran whole
