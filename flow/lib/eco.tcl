@@ -226,7 +226,8 @@ proc eco_release_wires {held} {
 
 # ROUTING
 # Nets in $touched lose their wires and get new guides from the incremental global route. Every other routed net is
-# held while the detailed router runs, so that the run routes only the changed nets and ends with no marker.
+# held while the detailed router runs, so that the run routes only the changed nets. The router then reports no
+# marker of its own, but sign-off can still find a few beside the new wires (see the partition's ECO script).
 proc eco_route {touched cells report} {
     set block [ord::get_db_block]
     foreach name $touched {
