@@ -490,8 +490,8 @@ Floorplan
 Partition
 ^^^^^^^^^
 
-* A square at 54% starting utilization, 100.6 um a side at ``C`` = 12 (the plan's 88 um assumed 22,000 cells;
-  derived below).
+* A square at 54% starting utilization, 100.449 um a side at ``C`` = 12, fixed at RTL freeze (the plan's 88 um
+  assumed 22,000 cells; derived below).
 * Link, stop and clock pins sit near one corner, which faces the centre of the top. In the R0 copy this is the
   north-east corner. Clock, reset, stop and the broadcast data are on the north edge (M5), and the broadcast
   control, result link and scan on the east edge (M4), at 0.384 um pitch. The first 5 um of each edge from the
@@ -897,7 +897,8 @@ The plan's 22,000 cells with scan and the second block register come to about 3,
 4 x 281 um2 (8.36 x 33.6 um), 4,224 um2 in all. At 54% this needs 7,822 um2, a square of 88.4 um.
 
 The first synthesis at ``C`` = 12 gave 29,033 cells. With scan flops swapped in, the flow's 54% of the cell and
-bank area gives a square of 100.6 um, which is the outline we use until RTL freeze fixes it.
+bank area gives a square of 100.6 um. RTL freeze fixed the outline at 100.449 um, a whole number of rows and
+tracks, which starts at 54.25% (``make check-targets``).
 
 Die size
 ^^^^^^^^
