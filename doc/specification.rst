@@ -897,8 +897,8 @@ The plan's 22,000 cells with scan and the second block register come to about 3,
 4 x 281 um2 (8.36 x 33.6 um), 4,224 um2 in all. At 54% this needs 7,822 um2, a square of 88.4 um.
 
 The first synthesis at ``C`` = 12 gave 29,033 cells. With scan flops swapped in, the flow's 54% of the cell and
-bank area gives a square of 100.6 um. RTL freeze fixed the outline at 100.449 um, a whole number of rows and
-tracks, which starts at 54.25% (``make check-targets``).
+bank area gives a square of 100.6 um. RTL freeze fixed the outline at 100.449 um, which starts at 54.25%
+(``make check-targets``).
 
 Die size
 ^^^^^^^^
