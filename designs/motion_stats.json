@@ -53,7 +53,8 @@
       "+test=alarm_reset",
       "+test=malformed",
       "+test=frame_change",
-      "+test=ahb_traffic"
+      "+test=ahb_traffic",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",

@@ -104,3 +104,43 @@ because sign-off reads neither ``make mutants-prove`` nor ``tests/mutants/``, an
 did not change. The bench's wall time is therefore unchanged too (nine runs in 10.4 s). The sign-off run used 3
 threads, not 4, so that a proof could run beside it. Not run: sign-off's mutants check of the top
 (``signoff/motion_stats.toml``), whose bench and RTL did not change either, and the unit bench.
+
+Survivors 10 and 30 caught by the tie test
+------------------------------------------
+
+Mutants 10 and 30 change the distance ``|dx| + |dy|`` of one candidate column, so they show only where sums tie,
+and in the top bench's scenes no block had a tie that the distance decides. The bench gained a tenth run,
+``ties``, on a case of its own (``ties``, written by ``make cases``). Its texture repeats every four rows and four
+columns along the diagonal, so most blocks have zero sums at a chain of candidates at one distance, and the tie
+rule alone picks their vectors. The run checks every record of the first 16 block rows of F1 against the model.
+In the model, each of the 156 faults of one column's distance (each bit stuck at 0 or 1, or ``|dx|`` taken from
+the wrong side) changes a vector in those rows, and none changes one in the ``spread`` or ``motion`` scenes
+(``scripts/tie_scene_coverage.py``). The RTL did not change.
+
+Mutants 10 and 30 are written as the same edits on ``rtl/sad_minimum.sv`` (``tests/mutants/mutant_10.patch``,
+``tests/mutants/mutant_30.patch``) for ``make mutant-sim-N``. Runs, with ``BUILD=/var/cache/ms12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make sim``, unmutated RTL
+     - ten runs pass, 11,318 ms in all (``ties`` 1,704 ms, 944 vectors, 16 means and 96 tiles checked)
+   * - ``make mutant-sim-10``, ``make mutant-sim-30``
+     - both caught by ``ties`` alone
+   * - ``make mutant-sim-18``, ``make mutant-sim-90``
+     - both pass all ten runs, as their proofs say they must
+   * - ``signoff run signoff/sad_partition.toml --only mutants -j 6``
+     - 141 s; all 29 of 30 caught, 3 proved equivalent, 96.7% by the design's bench alone (90.0% before); control
+       19 of 20, 2 equivalent, 85.0% by the design's bench alone (unchanged); survivors 18 and 90; mutants 10 and
+       30 caught by ``test=ties``
+   * - ``signoff run signoff/motion_stats.toml --only mutants -j 6``
+     - 363 s; 28 of 30 and 16 of 20, survivors 0, 12, 98, 102, 103 and 111, as before
+   * - ``make exceptions``
+     - ten runs pass with the assertions bound
+
+Control mutants 94 and 104 (``u_link``'s ``pending_next``) are still caught only by the unit bench. On a scratch
+copy of the bench whose ``alarm_reset`` run held the droop alarm 3,000 and 12,000 cycles after the core reset, in
+place of 400, both mutants still passed, so a longer stop alone does not show them at the top's ports. That copy
+was not kept, and no other scene was tried.

@@ -108,6 +108,7 @@ module motion_stats_tb;
   string case_dir = "tests/cases";
   real period_ns = 0.8889;
   int block_rows = 6;                           // block rows of F1 that the workload measures
+  localparam int TIE_BLOCK_ROWS = 16;           // block rows of F1 that the tie test checks
   int unsigned seed = 1;
   int failures = 0;
   longint cycle = 0;
@@ -741,6 +742,17 @@ module motion_stats_tb;
     check_no_errors(2);
   endtask
 
+  // Sums tie at several candidates in most blocks of this scene, so every vector is picked by the tie rule
+  task automatic run_ties();
+    watchdog_cycles = 40000 + longint'(TIE_BLOCK_ROWS) * BLOCKS_PER_ROW * 64 * (COLUMN_GROUPS + 2);
+    start_up("ties");
+    start_pixels();
+    wait_records(TILE, TILES_PER_FRAME);
+    wait_records(VECTOR, TIE_BLOCK_ROWS * BLOCKS_PER_ROW);
+    wait_records(MEAN, TIE_BLOCK_ROWS);
+    check_no_errors(2);
+  endtask
+
   task automatic run_backpressure();
     watchdog_cycles = longint'(200000) * COLUMN_GROUPS / 4 + 10000;
     start_up("spread");
@@ -1121,6 +1133,7 @@ module motion_stats_tb;
       "malformed": run_malformed();
       "frame_change": run_frame_change();
       "ahb_traffic": run_ahb_traffic();
+      "ties": run_ties();
       default: fail({"unknown test ", test_name});
     endcase
     while (bus_queue.size() != 0 || address_busy || data_busy)

@@ -309,6 +309,29 @@ def test_cases_agree():
     assert vectors.count((-3, 2)) > 1500
 
 
+def tied_winners(previous, current, block_rows):
+    sads = model.candidate_sads(current, previous, block_rows)
+    valid = model.candidate_mask(block_rows)
+    keys = (sads.astype(np.int64) << 17) | model.candidate_order()[:, :, None, None]
+    keys = np.where(valid, keys, model.MASKED_KEY)
+    best = keys.min(axis=(0, 1))
+
+    # blocks whose winning sum and distance are shared by another candidate
+    tied = ((keys >> 11) == (best >> 11)[None, None]).sum(axis=(0, 1)) >= 2
+    columns = {(model.decode_key(key)[0] - model.DX_MIN) % 12 for key in best[tied]}
+    return tied.mean(), columns
+
+
+def test_tie_scene():
+    fraction, columns = tied_winners(*model.tie_scene(), 16)
+    assert fraction > 0.6, fraction
+    assert columns == set(range(12)), columns
+
+    # the same measure finds no such tie in the motion scene
+    fraction, columns = tied_winners(*model.motion_scene(2), 16)
+    assert fraction < 0.01, fraction
+
+
 if __name__ == "__main__":
     tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
