@@ -173,4 +173,5 @@ What was not run
 * The routed ECO (``flow/motion_stats/eco.tcl``), which now calls the same ``eco_constrain``. It was not run.
 * The shift mode and the TT corner.
 * The partition's ECO (``flow/sad_partition/eco.tcl``). It also reads its SDC, which uses ``at_mean_arrival``,
-  before its SPEF, and it was left as it is.
+  before its SPEF, and it was left as it is here. Commit 32ad8e0, after this record, made it call
+  ``eco_constrain`` too. The partition's flow did not run its ECO in make signoff run 6.

@@ -38,7 +38,7 @@ grt,motion_stats,7,f72495e,0.40,0,-19.28,0,,,,usage 8.34%; 608 hold endpoints; r
 route,motion_stats,7,f72495e,,,,,3,,,366055 um of wire; 351819 vias; 3 M4 spacing markers at ring SRAM pins after 64 iterations
 final,motion_stats,7,f72495e,0.81,0,-20.28,0,3,4632.5,37263,SIGNOFF FAIL: rtl routing ir drc lvs slack clocks electrical; IR 6.55%; power 278.1 mW; LVS passes once the partition GDS is merged
 final,sad_partition,5,b7f6c90,28.03,0,3.62,0,0,4314.7,32373,SIGNOFF PASS with the bcast_ready budget of 660 ps
-final,motion_stats,7-flat,f72495e,,,,,0,,,signoff --only lvs,drc on the flat GDS of make flat-gds (253 cells): both pass
+final,motion_stats,7-flat,f72495e,,,,,0,,,"signoff --only lvs,drc on the flat GDS of make flat-gds (253 cells): both pass"
 grt,motion_stats,8,96fbdbc,5.46,0,7.90,0,,,,new grid and split tree with double-width clock trunks; usage 8.89%; pixel inputs worst both ways
 route,motion_stats,8,96fbdbc,,,,,349,,,stopped after six iterations: Rect Only markers on M4 and M5 from the double-width trunks
 grt,motion_stats,9,0948c8b,5.68,0,7.73,0,,,,trunks at default width; usage 8.82%; 332 hold buffers; pixel inputs worst both ways
@@ -61,13 +61,13 @@ route,sad_partition,6,c449384,,,,,0,,,147088 um of wire; 0 markers after 6 optim
 final,sad_partition,10,c449384,31.67,0,9.63,0,0,4333.5,,make signoff --release from a clean checkout (partition route run 6); SIGNOFF PASS (29 passed) with the release bars; worst hold free to free; IR 0.60%; power 50.47 mW
 route,motion_stats,13,c449384,,,,,0,,,make signoff --release on partition route run 6; 370344 um of wire; 0 markers (34.3 min)
 final,motion_stats,13,c449384,-3.86,-6.6,1.61,0,0,4512.2,,top sign-off run 7; SIGNOFF FAIL on setup at SS (2 endpoints; u_scheduler timestamp select to u_merge row_queue); every other check passes; IR 1.32%/1.34%/0.15%; power 278.9 mW
-eco,motion_stats,13,a47e09c,18.90,0,1.61,0,0,4512.2,,Vt ECO on route run 13 (260 cells RVT to LVT; no wire moved); top sign-off run 8 SIGNOFF PASS with the release bars (30 passed); make signoff run 3
+eco,motion_stats,13,a47e09c,18.90,0,1.61,0,0,4512.2,,Vt ECO on route run 13 (260 cells: 203 RVT to LVT and 57 LVT to SLVT; no wire moved); top sign-off run 8 SIGNOFF PASS with the release bars (30 passed); make signoff run 3
 final,sad_partition,11,f7e5d1c,31.67,0,9.63,0,0,4333.5,,make signoff run 4 (SIGNOFF_FROM=eco-vt-motion_stats) ran it again before the top; SIGNOFF PASS with the release bars; every figure equal to run 10
 eco,motion_stats,13,f7e5d1c,18.90,0,1.61,0,0,4512.2,,make signoff run 4; Vt ECO repeated on route run 13; top sign-off run 9 SIGNOFF PASS with the release bars; every figure equal to run 8; 14 steps passed
 route,sad_partition,7,3c38702,,,,,0,,,make signoff run 5 (release run) from a clean checkout; 6_final.odb equal byte for byte to partition route run 6 (same sha256); 147088 um of wire; 0 markers (29.7 min)
 final,sad_partition,12,3c38702,31.67,0,9.63,0,0,4333.5,,make signoff run 5 on partition route run 7; SIGNOFF PASS (29 passed) with the release bars; every figure equal to run 10 but the bench's wall time
 route,motion_stats,14,3c38702,,,,,0,,,make signoff run 5 on partition route run 7; 370344 um of wire; 0 markers (39.2 min)
-eco,motion_stats,14,3c38702,18.90,0,1.61,0,0,4512.2,,make signoff run 5; Vt ECO on route run 14 (the same 260 cells RVT to LVT); 6_final.odb equal byte for byte to route run 13 after its Vt ECO; top sign-off run 10 SIGNOFF PASS with the release bars (30 passed); 17 of 17 steps passed
+eco,motion_stats,14,3c38702,18.90,0,1.61,0,0,4512.2,,make signoff run 5; Vt ECO on route run 14 (the same 260 cells: 203 RVT to LVT and 57 LVT to SLVT); 6_final.odb equal byte for byte to route run 13 after its Vt ECO; top sign-off run 10 SIGNOFF PASS with the release bars (30 passed); 17 of 17 steps passed
 route,motion_stats,15,32ad8e0,,,,,0,,,top built again on the partition views with pin limits (partition route run 7); working tree equal to commit 32ad8e0 in every file that the flow reads; 370437 um of wire; 0 markers; final report: 0 of 476 copy pins over their limits (worst input slew 229.7 ps)
 final,sad_partition,13,32ad8e0,31.67,0,9.63,0,0,4333.5,,sign-off of partition route run 7 before top sign-off run 11; SIGNOFF PASS with the release bars (29 passed); every figure equal to run 12
 eco,motion_stats,15,32ad8e0,5.33,0,1.32,0,0,4532.4,,Vt ECO at a 2 ps margin on route run 15 (29 cells; the stage read -3.14 ps before and +5.46 after); top sign-off run 11 SIGNOFF PASS with the release bars (30 passed); IR 1.32%/1.34%/0.15%; power 279.0 mW; clock slew 25.7 ps
