@@ -117,6 +117,10 @@ In the model, each of the 156 faults of one column's distance (each bit stuck at
 the wrong side) changes a vector in those rows, and none changes one in the ``spread`` or ``motion`` scenes
 (``scripts/tie_scene_coverage.py``). The RTL did not change.
 
+The scene also has the ties that mutant 18 would need. In the 944 blocks checked, 642 win by a tie of sum and
+distance, with 2 to 5 tied candidates each. All 642 ties span vertical offsets, 587 span partitions and 542 span
+column groups. Mutant 18 passes the run, as its proof says it must.
+
 Mutants 10 and 30 are written as the same edits on ``rtl/sad_minimum.sv`` (``tests/mutants/mutant_10.patch``,
 ``tests/mutants/mutant_30.patch``) for ``make mutant-sim-N``. Runs, with ``BUILD=/var/cache/ms12``:
 
