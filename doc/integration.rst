@@ -5,7 +5,7 @@ Integration notes
 ``sad_partition``, the droop and temperature sensor and 8 SRAMs of its own. The SoC places it twice, once per ISP
 pipe. Each placement is complete, with its own sensor and its own VDDS bump pair.
 
-These notes describe release 1.1: the top of top route run 15 after its Vt ECO, built on the partition of
+These notes describe release 1.1.1, whose databases are those of release 1.1: the top of top route run 15 after its Vt ECO, built on the partition of
 partition route run 7, which is the same routed database as in release 1.0. Both levels are signed off with the
 release bars: partition sign-off run 13 and top sign-off run 11 end in SIGNOFF PASS. Flat timing of both levels
 together, the summed IR drop, the targets that sign-off does not measure and the hand-off package come from the
@@ -17,9 +17,16 @@ commit 32ad8e0 (make signoff run 6, 17 of 17 steps passed, ``runs/signoff_all_4.
 run 8 and top route run 16 with its Vt ECO, whose routed databases are equal byte for byte to partition route run
 7 and top route run 15 after its Vt ECO. Partition sign-off run 14 and top sign-off run 12 gave every figure of
 runs 13 and 11, and its flat timing, targets and summed drop gave the same lines as the validation build. The
-figures below therefore hold for the released database under either run name. The package that integration takes
-is that run's ``make handoff`` (manifests in the project's run records, release 1.1, run names 8, 16, 14 and
-12).
+figures below therefore hold for the released database under either run name. Release 1.1's package was that
+run's ``make handoff`` (release 1.1, run names 8, 16, 14 and 12).
+
+Release 1.1.1 was built and signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit a95ab5f (make signoff run 7, 17 of 17 steps passed, ``runs/signoff_all_5.rst``). It adds one bench run (the
+tie scene) and changes no design, constraint or flow file. Its partition route run 9 and top route run 17 with its
+Vt ECO are equal byte for byte to release 1.1's databases, and partition sign-off run 15 and top sign-off run 13
+gave every figure of runs 14 and 12 except the bench's wall time and the partition's mutant count. The package
+that integration takes is that run's ``make handoff`` (manifests in the project's run records, release 1.1.1, run
+names 9, 17, 15 and 13).
 
 Against release 1.0, integration sees these changes:
 

@@ -32,8 +32,18 @@ release's row is completed in the commit that records its run.
        specification's cells as built, required hand-off names with the release in the manifests, the picture by
        unit, a port-register spread for each clock, DRC coverage beyond sign-off's sample
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
+   * - 1.1.1
+     - the commit that records its run (named in the commit after it)
+     - make signoff run 7 on commit a95ab5f (``runs/signoff_all_5.rst``): partition route run 9 and sign-off run
+       15, top route run 17 with its Vt ECO and sign-off run 13
+     - 2026-12-22
+     - the bench's tenth run, ``ties`` (sums that tie at one distance, checked against the model), which catches
+       partition mutants 10 and 30 by the design's bench (partition mutants 96.7%, was 90.0%); corrected run
+       table rows; the same routed databases as release 1.1
+     - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
 
-Release 1.1's commit differs from commit 32ad8e0, which the run was made on, in the records and documents
+Release 1.1.1's commit differs from commit a95ab5f, which its run was made on, only in the records and documents
+(``runs/``, ``doc/``, the README). Release 1.1's commit differs from commit 32ad8e0, which the run was made on, in the records and documents
 (``runs/``, ``doc/``, the README), in a target that ``make signoff`` does not run (``make partition-pins-bad``,
 added to ``mk/flow_top.mk`` with ``flow/motion_stats/partition_pins_bad.tcl``) and in ``scripts/drc_windows.py``,
 which no step reads. Release 1.0's

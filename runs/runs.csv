@@ -75,3 +75,7 @@ route,sad_partition,8,32ad8e0,,,,,0,,,make signoff run 6 (release 1.1) from a cl
 final,sad_partition,14,32ad8e0,31.67,0,9.63,0,0,4333.5,,make signoff run 6 on partition route run 8; SIGNOFF PASS (29 passed) with the release bars; every figure equal to run 13 but the bench's wall time
 route,motion_stats,16,32ad8e0,,,,,0,,,make signoff run 6 on partition route run 8; 370437 um of wire; 0 markers
 eco,motion_stats,16,32ad8e0,5.33,0,1.32,0,0,4532.4,,make signoff run 6; Vt ECO on route run 16 (the same 29 cells); 6_final.odb equal byte for byte to route run 15 after its Vt ECO; top sign-off run 12 SIGNOFF PASS with the release bars (30 passed); 17 of 17 steps passed
+route,sad_partition,9,a95ab5f,,,,,0,,,make signoff run 7 (release 1.1.1) from a clean checkout; 6_final.odb equal byte for byte to partition route runs 6 to 8; views with pin limits equal to run 8's
+final,sad_partition,15,a95ab5f,31.67,0,9.63,0,0,4333.5,,make signoff run 7 on partition route run 9; SIGNOFF PASS (29 passed) with the release bars; figures equal to run 14; mutants 29 of 30 (96.7%) and control 17 of 20 by the design's bench with test=ties
+route,motion_stats,17,a95ab5f,,,,,0,,,make signoff run 7 on partition route run 9; 370437 um of wire; 0 markers
+eco,motion_stats,17,a95ab5f,5.33,0,1.32,0,0,4532.4,,make signoff run 7; Vt ECO on route run 17 (the same 29 cells); 6_final.odb equal byte for byte to route run 16 after its Vt ECO; top sign-off run 13 SIGNOFF PASS with the release bars (30 passed); 17 of 17 steps passed

@@ -10,7 +10,8 @@ sensor; four copies of the hardened partition `sad_partition` do the search. The
 
 ![Routed top level](runs/motion_stats_route.png)
 
-The picture is the routed top of release 1.1 (top route run 16 after its Vt ECO, `make picture-motion_stats
+The picture is the routed top of release 1.1 (top route run 16 after its Vt ECO, the same database as top route run
+17 of release 1.1.1, `make picture-motion_stats
 PICTURE_DATABASE=6_final.odb PICTURE_FILE=runs/motion_stats_route.png`), with each standard cell coloured by the
 top-level unit that holds it. Rings 3 and 4 stand at the west with the three row buffers against them near the pixel
 pins, and rings 0 to 2 form a column further east. The gradient unit fills the space around the west column, and
@@ -23,21 +24,33 @@ picture (`runs/motion_stats_route_mesh.png`). `runs/sad_partition_route.png` dra
 ## Status
 
 Releases are listed in `doc/releases.rst` (version, commit, make signoff run, what changed). A clone holds no
-tags, so the table names each release's commit: release 1.0 is commit 27d4a33 and release 1.1 is commit a53ab6c.
+tags, so the table names each release's commit: release 1.0 is commit 27d4a33, release 1.1 is commit a53ab6c, and
+release 1.1.1 is the commit that the table names for it.
 
-**Release 1.1: both levels are signed off with the release bars from one `make signoff` run on a clean
-checkout.** `make signoff SIGNOFF_FLAGS=--release`, with the release and run names that it now requires, ran whole
-from a fresh clone of commit 32ad8e0, with `build/` an empty link and an empty `HOME` (make signoff run 6, 2 h 31
-min, `runs/signoff_all_4.rst`, summary log `runs/signoff_all_4.log`). It built partition route run 8 and top route
-run 16 with its Vt ECO, and all 17 steps passed: partition sign-off run 14 and top sign-off run 12 both end in
-SIGNOFF PASS (29 and 30 checks passed), and flat timing, scan shift, the four-state run, the targets, the summed IR
-drop, the exception checks, the alarm stop on the final netlists, the mutant proofs and the hand-off of both levels
-pass. The routed databases are equal byte for byte to those of the validation build that came before it
-(partition route run 7, top route run 15 after its Vt ECO), and every sign-off figure equals that build's
-(partition sign-off run 13, top sign-off run 11) except the bench's wall time. The partition's database is the
-same file as in release 1.0. Release 1.0 stays buildable from commit 27d4a33.
+**Release 1.1.1: both levels are signed off with the release bars from one `make signoff` run on a clean
+checkout.** `make signoff SIGNOFF_FLAGS=--release` ran whole from a fresh clone of commit a95ab5f, with `build/`
+an empty link and an empty `HOME` (make signoff run 7, 2 h 34 min, `runs/signoff_all_5.rst`, summary log
+`runs/signoff_all_5.log`). It built partition route run 9 and top route run 17 with its Vt ECO, and all 17 steps
+passed: partition sign-off run 15 and top sign-off run 13 both end in SIGNOFF PASS (29 and 30 checks passed), and
+flat timing, scan shift, the four-state run, the targets, the summed IR drop, the exception checks, the alarm stop
+on the final netlists, the mutant proofs and the hand-off of both levels pass. The routed databases are the same
+files as release 1.1's (partition route run 8, top route run 16 after its Vt ECO; the partition's is also release
+1.0's), and every sign-off figure equals release 1.1's except the bench's wall time and the partition's mutant
+count. `.ci/run` passed 9 of 9 steps on a clone of the same commit beside it. Releases 1.0 and 1.1 stay buildable
+from their commits.
 
-Release 1.1 corrects the release 1.0 hand-off:
+Release 1.1.1 adds one bench run to release 1.1 and changes no design, constraint or flow file:
+
+- **Tie test.** The bench's tenth run, `ties`, checks 16 block rows against the model on a scene whose texture
+  repeats along the diagonal, so that 642 of its 944 blocks win by a tie of sum and distance, across vertical
+  offsets, partitions and column groups (`doc/reference_model.rst`, section Cases). It catches partition mutants 10
+  and 30, which change one column's distance and had been caught only by the partition's unit bench. Partition
+  sign-off run 15 counts 29 of 30 mutants by the design's bench alone (96.7%, 90.0% in release 1.1), and mutant 18
+  passes the run, as its proof says it must (`runs/sad_partition_mutants.rst`).
+- **Records.** The run table's Vt ECO rows of release 1.0 give 203 RVT to LVT and 57 LVT to SLVT swaps, and the
+  ECO timing record notes the partition ECO's later change.
+
+Release 1.1 corrected the release 1.0 hand-off:
 
 - **Partition pin limits.** The partition's views now carry `max_transition` (320 ps, its own slew limit) on every
   signal input and a `max_capacitance` on every output, from its port buffer's spare load and the view's own
@@ -86,39 +99,39 @@ the ECO's wrong reading asked for. Both pixel-port figures sit on the port's nar
 setup at SS.
 
 Figures come from the runs named in the right-hand column (records in `runs/`, rows in `runs/runs.csv`). All of
-them come from make signoff run 6 at commit 32ad8e0: partition route run 8, partition sign-off run 14, top route
-run 16 after its Vt ECO, top sign-off run 12 and the own checks of that run.
+them come from make signoff run 7 at commit a95ab5f: partition route run 9, partition sign-off run 15, top route
+run 17 after its Vt ECO, top sign-off run 13 and the own checks of that run.
 
 | target (from the requirements) | measured | run |
 |---|---|---|
 | 64 cycles per column group | 384 cycles per block, 6 groups at `SAD_COLUMNS` = 12 | bench workload, every sign-off run |
-| partition cells (22,000 planned; the specification's 44,000, which sign-off passes up to 1.5 times) | 28,992 at synthesis without buffers and ties (30,994 with them), 32,594 placed | partition sign-off run 14 |
-| top cells (14,000 planned; the specification's 28,000, which sign-off passes up to 42,000) | 28,837 at synthesis without buffers and ties (30,908 with them), 837 over 28,000 and within the size check; 34,682 placed | top sign-off run 12 |
-| bench on RTL, nine runs | all pass | `make sim`, CI, every sign-off run |
-| RTL against the netlists | pass at both levels | partition sign-off run 14, top sign-off run 12 |
-| mutants (release bars) | partition 27 of 30 and 17 of 20 by its bench (the top bench's nine tests), which is what a release counts, 29 and 19 with the unit bench added, survivors 18 and 90 proved equivalent by `make mutants-prove`; top 28 of 30 and 16 of 20; the top's six earlier survivors: five proved equivalent, mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs 14 and 12, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
-| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 14 and 12 |
-| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 14 |
-| top setup and hold, extracted, both modes, SS and FF | +5.3 ps setup at SS, +1.3 ps hold at FF (pixel inputs) | top sign-off run 12 |
-| flat timing across both levels | pass in func and shift: +5.3 ps setup at SS and +1.3 ps hold at FF (func), +2,375.0 and +1.3 ps (shift); into the copies +83.6 ps of setup and +46.4 ps of hold or more, out of them +163.5 and +3.3 ps or more | `make flat-timing` in make signoff run 6 |
-| alarm stop in flat timing | the three hops and the four gate enables timed: +399.9 ps or more of setup at SS, +22.5 ps or more of hold at FF | `make flat-timing` in make signoff run 6 |
-| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates` in make signoff run 6 |
-| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 14 |
-| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 12 |
-| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum` in make signoff run 6 |
-| slew and capacitance | partition pass; top pass, worst 275.3 ps of 320 at SS and 9.0 fF of 15, the copies' pins included (worst 229.7 ps and 28.47 fF in the flow's final report) | sign-off runs 14 and 12 |
-| clock slew, 60 ps at TT | partition 23.3 ps; top 25.7 ps | sign-off runs 14 and 12 |
-| port-register skew (5% of the period) | partition 24.9 ps, top 11.8 ps (`clk`) and 5.1 ps (`hclk`), against 44.4 ps | sign-off runs 14 and 12 |
-| DRC (a sample of windows) and LVS | pass at both levels (the top on the flat GDS); DRC on 36 of 121 and 208 of 1,036 windows a run, 102 of 121 and 785 of 1,036 windows checked over 21 and 15 runs, every run clean | sign-off runs 14 and 12, `runs/drc_sample_1.rst` |
-| router markers | 0 at both levels | sign-off runs 14 and 12 |
-| power on the workload | 279.0 mW (each partition 50.5 mW) | top sign-off run 12 and partition sign-off run 14 |
-| SLVT at most 28% | partition 0.6%, top 17.5% | `make check-targets` in make signoff run 6 |
+| partition cells (22,000 planned; the specification's 44,000, which sign-off passes up to 1.5 times) | 28,992 at synthesis without buffers and ties (30,994 with them), 32,594 placed | partition sign-off run 15 |
+| top cells (14,000 planned; the specification's 28,000, which sign-off passes up to 42,000) | 28,837 at synthesis without buffers and ties (30,908 with them), 837 over 28,000 and within the size check; 34,682 placed | top sign-off run 13 |
+| bench on RTL, ten runs | all pass | `make sim`, CI, every sign-off run |
+| RTL against the netlists | pass at both levels | partition sign-off run 15, top sign-off run 13 |
+| mutants (release bars) | partition 29 of 30 and 17 of 20 by its bench (the top bench's ten runs), which is what a release counts, 29 and 19 with the unit bench added; survivors 18 and 90 proved equivalent by `make mutants-prove`, control 94 and 104 caught by the unit bench only; top 28 of 30 and 16 of 20; the top's six survivors: five proved equivalent, mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs 15 and 13, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
+| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 15 and 13 |
+| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 15 |
+| top setup and hold, extracted, both modes, SS and FF | +5.3 ps setup at SS, +1.3 ps hold at FF (pixel inputs) | top sign-off run 13 |
+| flat timing across both levels | pass in func and shift: +5.3 ps setup at SS and +1.3 ps hold at FF (func), +2,375.0 and +1.3 ps (shift); into the copies +83.6 ps of setup and +46.4 ps of hold or more, out of them +163.5 and +3.3 ps or more | `make flat-timing` in make signoff run 7 |
+| alarm stop in flat timing | the three hops and the four gate enables timed: +399.9 ps or more of setup at SS, +22.5 ps or more of hold at FF | `make flat-timing` in make signoff run 7 |
+| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates` in make signoff run 7 |
+| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 15 |
+| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 13 |
+| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum` in make signoff run 7 |
+| slew and capacitance | partition pass; top pass, worst 275.3 ps of 320 at SS and 9.0 fF of 15, the copies' pins included (worst 229.7 ps and 28.47 fF in the flow's final report) | sign-off runs 15 and 13 |
+| clock slew, 60 ps at TT | partition 23.3 ps; top 25.7 ps | sign-off runs 15 and 13 |
+| port-register skew (5% of the period) | partition 24.9 ps, top 11.8 ps (`clk`) and 5.1 ps (`hclk`), against 44.4 ps | sign-off runs 15 and 13 |
+| DRC (a sample of windows) and LVS | pass at both levels (the top on the flat GDS); DRC on 36 of 121 and 208 of 1,036 windows a run, 102 of 121 and 785 of 1,036 windows checked over 21 and 15 runs, every run clean | sign-off runs 15 and 13, `runs/drc_sample_1.rst` |
+| router markers | 0 at both levels | sign-off runs 15 and 13 |
+| power on the workload | 279.0 mW (each partition 50.5 mW) | top sign-off run 13 and partition sign-off run 15 |
+| SLVT at most 28% | partition 0.6%, top 17.5% | `make check-targets` in make signoff run 7 |
 | partition square at 54% | 100.449 um square, 54.25% at the start | `make check-targets` |
 | channels at most 12 um | 11.91 um | `make check-targets` |
 | sensor within 20 um of each partition, 4 um halo, M1-M5 blockage | 2.14 to 2.21 um, halo and blockage present | `make check-targets` |
-| port-register clocks across the levels (5% of the period) | copies' registers 40 to 41 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets` in make signoff run 6 |
-| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 6 |
-| no unknown control output after reset | pass | `make xcheck`, make signoff run 6 |
+| port-register clocks across the levels (5% of the period) | copies' registers 40 to 41 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets` in make signoff run 7 |
+| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 7 |
+| no unknown control output after reset | pass | `make xcheck`, make signoff run 7 |
 
 Noticed and not acted on: the top's setup at SS (+5.3 ps) and hold at FF (+1.3 ps) both sit on the pixel inputs,
 which leaves little room for a change at the top. The partition's views carry scalar setup and hold constraints,
@@ -134,7 +147,9 @@ global route's u_ring derate into every later stage's SDC; the ECO stages clear 
 global route. The partition's routed ECO now constrains as the top's does, but was not run after that change. The
 size of the top (837 cells over the specification's 28,000 at synthesis) passes only by sign-off's 1.5 times
 allowance. `make -n test` stops at `signoff-tally-test`, because a dry run does not run the tally's stand-in steps;
-the real run passes. The flow was shown to repeat at its fixed thread counts on this machine only.
+the real run passes. The flow was shown to repeat at its fixed thread counts on this machine only. Partition control
+mutants 94 and 104 (the link's reset-pending logic) are caught only by the partition's unit bench, which sign-off
+counts but a release does not; a longer alarm stop after the core reset did not show them at the top's ports.
 
 ## Layout of the repository
 
@@ -187,7 +202,7 @@ is built; it may be a link to a cache folder.
 | `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF and SDC of each level, timing reports, budgets, flat timing logs and the flat GDS under `build/handoff/`, with a checked manifest; needs `HANDOFF_RELEASE` and the run names of `mk/handoff.mk` (`make handoff-names-bad` shows the stop without them) |
 | `make partition-pins-bad` | the report of the copies' pin slews and loads, which the top's flow prints at placement, global route and the final report, on a view without limits, which it must refuse |
 | `make unit-cells-sad_partition`, `make unit-cells-motion_stats` | cells by unit in a level's database (`UNIT_STAGE`, default `6_final`), as the specification's cell table counts them |
-| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 2 h 31 min in make signoff run 6. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally. It refuses to start without the hand-off names, for example `make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.1 HANDOFF_RUN_sad_partition="partition route run 8" HANDOFF_RUN_motion_stats="top route run 16 with its Vt ECO" HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 14" HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 12"` |
+| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 2 h 34 min in make signoff run 7. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally. It refuses to start without the hand-off names, for example `make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.1.1 HANDOFF_RUN_sad_partition="partition route run 9" HANDOFF_RUN_motion_stats="top route run 17 with its Vt ECO" HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 15" HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 13"` |
 
 Each own check has a `-bad` target that feeds it a broken input and passes only when the check fails for the
 right reason. `scripts/drc_windows.py` lists the windows that sampled DRC runs have checked, from their window
