@@ -33,7 +33,7 @@ release's row is completed in the commit that records its run.
        unit, a port-register spread for each clock, DRC coverage beyond sign-off's sample
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
    * - 1.1.1
-     - the commit that records its run (named in the commit after it)
+     - ae2a1dd
      - make signoff run 7 on commit a95ab5f (``runs/signoff_all_5.rst``): partition route run 9 and sign-off run
        15, top route run 17 with its Vt ECO and sign-off run 13
      - 2026-12-22
