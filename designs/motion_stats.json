@@ -54,7 +54,9 @@
       "+test=malformed",
       "+test=frame_change",
       "+test=ahb_traffic",
-      "+test=ties"
+      "+test=ties",
+      "+test=reset_ahb_events",
+      "+test=status_events"
     ]
   },
   "spec": "doc/specification.rst",

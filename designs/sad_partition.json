@@ -60,7 +60,9 @@
       "+test=malformed",
       "+test=frame_change",
       "+test=ahb_traffic",
-      "+test=ties"
+      "+test=ties",
+      "+test=reset_ahb_events",
+      "+test=status_events"
     ]
   },
   "spec": "doc/specification.rst",

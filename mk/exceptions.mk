@@ -4,7 +4,8 @@ EXCEPTIONS_CHECKS := tests/exceptions/exception_checks.sv
 EXCEPTIONS_RTL := rtl/ms_pkg.sv $(filter-out rtl/ms_pkg.sv rtl/droop_temp_sensor.sv,$(sort $(wildcard rtl/*.sv)))
 EXCEPTIONS_MODELS := tb/ms_sensor_env.sv $(sort $(wildcard models/*.v)) models/droop_temp_sensor.sv \
   models/ICGx2_ASAP7_75t_R.sv
-EXCEPTIONS_RUNS := workload backpressure reset_core reset_ahb alarm alarm_reset malformed frame_change ahb_traffic ties
+EXCEPTIONS_RUNS := workload backpressure reset_core reset_ahb alarm alarm_reset malformed frame_change ahb_traffic ties \
+  reset_ahb_events status_events
 EXCEPTIONS_NAMES := core_reset_synchronized temp_code_settled crossing_word_settled
 EXCEPTIONS_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2 --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module motion_stats_tb

@@ -2,7 +2,8 @@
 SIM_DIR := $(BUILD)/sim
 SIM_RTL := rtl/ms_pkg.sv $(filter-out rtl/ms_pkg.sv rtl/droop_temp_sensor.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := tb/ms_sensor_env.sv $(sort $(wildcard models/*.v)) models/droop_temp_sensor.sv models/ICGx2_ASAP7_75t_R.sv
-SIM_RUNS := workload backpressure reset_core reset_ahb alarm alarm_reset malformed frame_change ahb_traffic ties
+SIM_RUNS := workload backpressure reset_core reset_ahb alarm alarm_reset malformed frame_change ahb_traffic ties \
+  reset_ahb_events status_events
 SIM_PERIOD := 0.8889
 SIM_SEED ?= 2
 SIM_RANDOM_RESET ?= 2

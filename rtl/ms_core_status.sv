@@ -44,7 +44,7 @@ module ms_core_status (
   logic [15:0] alarm_count;
   logic [15:0] frame_count;
   logic [15:0] error_count;
-  logic [2:0]  flags;          // input error, alarm rise, frame start since the last snapshot
+  logic [2:0]  flags;          // input error, alarm rise, frame start counted since the last snapshot
   logic [2:0]  events;
   logic        status_load;
 
@@ -66,17 +66,21 @@ module ms_core_status (
       if (alarm_rise && alarm_count != 16'hFFFF) alarm_count <= alarm_count + 16'd1;
       if (frame_event) frame_count <= frame_count + 16'd1;
       if (error_event && error_count != 16'hFFFF) error_count <= error_count + 16'd1;
-      flags <= status_load ? 3'd0 : flags | events;
+      // The events of a load cycle are counted at its edge, after the load, so their flags go with the next
+      // snapshot, whose counts include them.
+      flags <= status_load ? events : flags | events;
     end
   end
 
   // STATUS SENDER
+  // alarm_last is the level that alarm_count has counted up to, so the snapshot holds the level and the rises
+  // of the same cycle.
   ms_cross_send #(
     .WIDTH (52)
   ) u_status (
     .clk       (clk),
     .rst_n     (rst_core_n),
-    .word_in   ({flags | events, error_count, frame_count, alarm_count, alarm}),
+    .word_in   ({flags, error_count, frame_count, alarm_count, alarm_last}),
     .ack_async (status_ack_async),
     .load      (status_load),
     .req       (status_req),

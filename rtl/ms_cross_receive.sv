@@ -1,4 +1,4 @@
-// Receiving side of a four-phase crossing: the word is taken on each rise of the request.
+// Receiving side of a four-phase crossing: the word is taken once for each request.
 module ms_cross_receive #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_WORD = '0
@@ -7,13 +7,12 @@ module ms_cross_receive #(
   input  logic             rst_n,
   input  logic             req_async,
   input  logic [WIDTH-1:0] word_async,
-  output logic             ack,
+  output logic             ack,        // request taken; held until the synchronized request falls
   output logic             strobe,     // word was taken at the last edge
   output logic [WIDTH-1:0] word
 );
 
   logic req;
-  logic last_seen;
   logic capture;
 
   ms_sync #(.WIDTH(1)) u_req_sync (
@@ -22,15 +21,13 @@ module ms_cross_receive #(
     .q   (req)
   );
 
-  assign ack = req;
-
-  // Last-seen follows the synchronized level in reset too, so a reset of one side alone
-  // never shows as a request edge.
+  // The acknowledge is a flop, low in reset. A request that is high in reset or at its release is therefore not
+  // acknowledged until this side has taken its word, in its first cycle after release, and the sender holds it.
   always_ff @(posedge clk) begin
-    last_seen <= req;
+    ack <= rst_n & req;
   end
 
-  assign capture = rst_n & req & ~last_seen;
+  assign capture = rst_n & req & ~ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -68,12 +68,12 @@ reason = "the AHB front end uses hresetn directly as a synchronous reset, as AMB
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.u_config.req", "u_core_status.u_config.u_req_sync.q"]
+from = ["u_ahb.u_config.req", "u_core_status.u_config.ack"]
 reason = "config handshake: the hclk request and the clk acknowledge are held levels, each into an ms_sync pair on the other clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_status.u_status.req", "u_ahb.u_status.u_req_sync.q"]
+from = ["u_core_status.u_status.req", "u_ahb.u_status.ack"]
 reason = "status handshake: the clk request and the hclk acknowledge are held levels, each into an ms_sync pair on the other clock"
 
 [[crossing]]

@@ -65,8 +65,8 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# The partition's bench is the top's, with all nine of its tests, so that a release, at which an extra bench does not
-# count, still meets the mutant bars (27 of 30 and 17 of 20 with those tests alone).
+# The partition's bench is the top's, with all of its runs, so that a release, at which an extra bench does not
+# count, still meets the mutant bars with those runs alone.
 # The partition's own unit bench drives it alone, with link gaps, result stalls, clock stops and a core reset
 # while stopped, at the edges of the frame.
 [[extra_bench]]

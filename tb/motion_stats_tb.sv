@@ -377,12 +377,14 @@ module motion_stats_tb;
   int pause_chance = 0;                         // in 1/65536 per cycle
   bit count_dropped_rows = 0;
   int dropped_rows = 0;
+  realtime taken_time = 0;                      // clk edge at which the last beat was accepted
 
   always @(posedge clk) begin
     bit taken;
     taken = pix_valid && pix_ready === 1'b1;
     if (taken) begin
       note_progress();
+      taken_time = $realtime;
       if (count_dropped_rows && stim[stim_index][64] && frame_of_beat(stim_index) == 1)
         dropped_rows++;
       stim_index++;
@@ -457,8 +459,10 @@ module motion_stats_tb;
   int bus_completed = 0;
   int bus_wait_states = 0;
   logic [31:0] bus_result [int];
+  realtime bus_time [int];                      // hclk edge at which a read's data was taken
   bit bus_aborted [int];
   bit bus_reset_hold = 1;
+  realtime hresetn_release_time = 0;            // hclk edge at which the bench last released hresetn
   bit bus_started = 0;
 
   assign ahb_ready = data_phase_other ? other_ready : (data_phase_this ? ahb_readyout : 1'b1);
@@ -525,6 +529,7 @@ module motion_stats_tb;
         fail($sformatf("AHB response %b to the transfer at %02h", ahb_resp, data_op.addr));
       if (!data_op.write) begin
         bus_result[data_op.id] = ahb_rdata;
+        bus_time[data_op.id] = $realtime;
         if (data_op.check && ((ahb_rdata ^ data_op.expect_data) & data_op.expect_mask) != 0)
           fail($sformatf("AHB read of %02h: expected %08h under mask %08h, received %08h", data_op.addr,
                          data_op.expect_data, data_op.expect_mask, ahb_rdata));
@@ -551,6 +556,7 @@ module motion_stats_tb;
       other_ready <= 1'b1;
       if (!bus_reset_hold) begin
         hresetn <= 1'b1;
+        hresetn_release_time = $realtime;
         bus_started = 1;
         drive_address();
       end else begin
@@ -667,6 +673,22 @@ module motion_stats_tb;
       load_records(1, after_reset);
       check_restart_stimulus();
     end
+    release_resets();
+  endtask
+
+  // Runs that send only a few rows build their beats with append_beat and expect no record.
+  task automatic start_up_rows();
+    for (int i = 0; i < STIM_DEPTH; i++)
+      stim[i] = '1;
+    stim_length = 0;
+    frame_start.delete();
+    for (int kind = 0; kind < KINDS; kind++)
+      expected_length[0][kind] = 0;
+    expected_errors[0] = 0;
+    release_resets();
+  endtask
+
+  task automatic release_resets();
     ms_sensor_env::droop_code = DROOP_QUIET;
     ms_sensor_env::temperature = 10'h155;
     wait_clk(12);
@@ -682,6 +704,25 @@ module motion_stats_tb;
 
   task automatic start_pixels();
     stim_stop = stim_length;
+  endtask
+
+  function automatic void append_beat(bit sof, bit sol, logic [63:0] data);
+    stim[stim_length] = {2'b00, sof, sol, data};
+    if (sof && sol)
+      frame_start.push_back(stim_length);
+    stim_length++;
+  endfunction
+
+  function automatic void append_pixels(int beats);
+    repeat (beats)
+      append_beat(1'b0, 1'b0, {random_word(), random_word()});
+  endfunction
+
+  // Sends the appended beats and waits until the last one is accepted
+  task automatic send_appended();
+    stim_stop = stim_length;
+    while (stim_index < stim_stop)
+      @(posedge clk);
   endtask
 
   task automatic check_no_errors(int frames);
@@ -1115,6 +1156,248 @@ module motion_stats_tb;
     chatter = 0;
   endtask
 
+  // Events while hresetn alone is low. The status snapshot that the core sends during the reset waits for the
+  // registers' release, so IRQ_STATUS shows the event within 20 hclk cycles of it, and irq rises once the bit is
+  // enabled again.
+  localparam int RESET_EVENT_TRIES = 9;
+  localparam real HCLK_NS = 2.5;
+  localparam int RESET_EVENT_READS = 24;
+
+  task automatic run_reset_ahb_events();
+    int frames = 1;
+    int errors = 0;
+    int alarms = 0;
+    real latency_max = 0.0;
+    watchdog_cycles = 100000;
+    start_up_rows();
+    append_beat(1'b1, 1'b1, '0);
+    append_pixels(30);
+    send_appended();
+    wait_clk(100);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_FRAMES, 32'h1);
+    for (int t = 0; t < RESET_EVENT_TRIES; t++) begin
+      int kind = t % 3;
+      logic [31:0] flags;
+      // Assertion at an assorted phase of hclk, with no transfer in flight
+      @(posedge hclk);
+      #(1ps * (1 + random_below(2498)));
+      hresetn = 1'b0;
+      bus_reset_hold = 1;
+      repeat (10) @(posedge hclk);
+      case (kind)
+        0: begin                                // a pixel beat after the complete row
+          append_pixels(1);
+          stim_stop = stim_length;
+          errors++;
+          flags = IRQ_INPUT_ERROR;
+        end
+        1: begin                                // a frame start, which ends the frame of one row early
+          append_beat(1'b1, 1'b1, 64'(cycle));
+          stim_stop = stim_length;
+          errors++;
+          frames++;
+          flags = IRQ_FRAME | IRQ_INPUT_ERROR;
+        end
+        default: begin                          // an alarm rise
+          fork
+            hold_droop(30);
+          join_none
+          alarms++;
+          flags = IRQ_ALARM;
+        end
+      endcase
+      repeat (10) @(posedge hclk);
+      if (stim_index < stim_stop)
+        fail("the event's beat was not accepted while hresetn was low");
+      bus_reset_hold = 0;                       // hresetn rises at the next hclk edge
+      while (hresetn !== 1'b1)
+        @(posedge hclk);
+      begin
+        int ids [RESET_EVENT_READS];
+        int shown = -1;
+        void'(bus_post(0, 1, REG_IRQ_ENABLE, 32'h7));
+        for (int r = 0; r < RESET_EVENT_READS; r++)
+          ids[r] = bus_post(0, 0, REG_IRQ_STATUS);
+        bus_wait(ids[RESET_EVENT_READS - 1]);
+        for (int r = 0; r < RESET_EVENT_READS; r++) begin
+          if ((bus_result[ids[r]] & ~flags) != 0)
+            fail($sformatf("IRQ_STATUS reads %08h after an AHB reset with the events %0h", bus_result[ids[r]], flags));
+          if (shown < 0 && bus_result[ids[r]] == flags)
+            shown = r;
+        end
+        if (shown < 0) begin
+          fail($sformatf("IRQ_STATUS without the events %0h of an AHB reset %0d reads after its release", flags,
+                         RESET_EVENT_READS));
+        end else begin
+          real cycles = (bus_time[ids[shown]] - hresetn_release_time) / HCLK_NS;
+          if (cycles > 20.0)
+            fail($sformatf("IRQ_STATUS shows the events of an AHB reset %0.1f hclk cycles after its release", cycles));
+          if (cycles > latency_max)
+            latency_max = cycles;
+        end
+      end
+      repeat (40) @(posedge hclk);
+      reg_expect(REG_FRAMES, {16'(errors), 16'(frames)});
+      reg_expect(REG_ALARM, {16'(alarms), 16'h0});
+      reg_expect(REG_IRQ_STATUS, flags);
+      if (irq !== 1'b1)
+        fail($sformatf("no interrupt after an enabled event (IRQ_STATUS %0h) during an AHB reset", flags));
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_expect(REG_IRQ_STATUS, 32'h0);
+      if (kind == 1) begin                      // the new frame's first row, complete
+        append_pixels(30);
+        send_appended();
+        wait_clk(60);
+      end
+    end
+    $display("events in AHB resets: %0d, IRQ_STATUS showed each within %0.1f hclk cycles of the release",
+             RESET_EVENT_TRIES, latency_max);
+  endtask
+
+  // One event at a time, read back by alternate back-to-back reads of IRQ_STATUS and of the register that counts
+  // it. The snapshot whose counts first include an event carries its flag, so once a read shows the flag, every
+  // later read shows the count; ALARM shows the level only with the rise counted. The event's clk cycle moves
+  // from one event of a kind to the next over more than one snapshot loop, so some events fall in the cycle of a
+  // snapshot load. Flag and count also show within 20 hclk cycles of the clk edge that accepts the beat, or at
+  // which the alarm changes at the sensor.
+  localparam int STATUS_EVENTS = 96;
+  localparam int STATUS_READS = 40;
+
+  // Index of the first read of a pair that shows the new value under the mask, -1 if none
+  function automatic int first_read(int ids [], int offset, logic [31:0] mask, logic [31:0] value);
+    for (int r = 0; r < STATUS_READS; r++)
+      if ((bus_result[ids[2 * r + offset]] & mask) == (value & mask))
+        return r;
+    return -1;
+  endfunction
+
+  task automatic run_status_events();
+    int frames = 1;
+    int errors = 0;
+    int alarms = 0;
+    int row_beats = 30;
+    real latency_max = 0.0;
+    watchdog_cycles = 200000;
+    start_up_rows();
+    append_beat(1'b1, 1'b1, '0);
+    append_pixels(30);
+    send_appended();
+    wait_clk(100);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_FRAMES, 32'h1);
+    for (int t = 0; t < STATUS_EVENTS; t++) begin
+      int kind = t % 4;
+      int ids [] = new[2 * STATUS_READS];
+      logic [7:0] count_reg = kind == 3 ? REG_ALARM : REG_FRAMES;
+      logic [31:0] flags;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      realtime event_time;
+      bit level_seen = 0;
+
+      // A complete row ahead of an extra beat or a frame start, a short one ahead of a header that pads it
+      if (kind == 2) begin
+        append_pixels(5);
+        row_beats = 5;
+      end else if (kind != 3 && row_beats < 30) begin
+        append_pixels(30 - row_beats);
+        row_beats = 30;
+      end
+      send_appended();
+      wait_clk(40);
+
+      old_value = kind == 3 ? {16'(alarms), 16'h0} : {16'(errors), 16'(frames)};
+      case (kind)
+        0: begin errors++; flags = IRQ_INPUT_ERROR; end
+        1: begin errors++; frames++; flags = IRQ_FRAME | IRQ_INPUT_ERROR; row_beats = 0; end
+        2: begin errors++; flags = IRQ_INPUT_ERROR; row_beats = 0; end
+        default: begin alarms++; flags = IRQ_ALARM; end
+      endcase
+      new_value = kind == 3 ? {16'(alarms), 16'h0} : {16'(errors), 16'(frames)};
+
+      for (int r = 0; r < STATUS_READS; r++) begin
+        ids[2 * r] = bus_post(0, 0, REG_IRQ_STATUS);
+        ids[2 * r + 1] = bus_post(0, 0, count_reg);
+      end
+      wait_clk(4 + (t / 4) % 24);
+      case (kind)
+        0: append_pixels(1);
+        1: append_beat(1'b1, 1'b1, 64'(cycle));
+        2: append_beat(1'b0, 1'b1, 64'(cycle));
+        default: ;
+      endcase
+      if (kind == 3) begin
+        @(negedge clk);
+        ms_sensor_env::droop_code = DROOP_HIGH;
+        @(posedge clk);
+        event_time = $realtime;
+        repeat (60) @(negedge clk);
+        ms_sensor_env::droop_code = DROOP_QUIET;
+      end else begin
+        send_appended();
+        event_time = taken_time;
+      end
+      bus_wait(ids[2 * STATUS_READS - 1]);
+
+      // Each flag against the count that counts its event
+      for (int b = 0; b < 3; b++) begin
+        logic [31:0] mask = b == 2 ? 32'h0000_FFFF : 32'hFFFF_0000;
+        int flag_read;
+        int count_read;
+        if (!flags[b])
+          continue;
+        flag_read = first_read(ids, 0, 32'(1) << b, 32'(1) << b);
+        count_read = first_read(ids, 1, mask, new_value);
+        if (flag_read < 1 || count_read < 1) begin
+          fail($sformatf("event %0d (kind %0d): IRQ_STATUS bit %0d first read %0d, count first read %0d of %0d, after the event",
+                         t, kind, b, flag_read, count_read, STATUS_READS));
+          continue;
+        end
+        for (int r = 0; r < STATUS_READS; r++) begin
+          logic [31:0] value = bus_result[ids[2 * r + 1]];
+          if ((value & mask) != (old_value & mask) && (value & mask) != (new_value & mask))
+            fail($sformatf("event %0d (kind %0d): register %02h read %08h, neither %08h nor %08h under %08h", t, kind,
+                           count_reg, value, old_value, new_value, mask));
+          else if (r >= flag_read && (value & mask) != (new_value & mask))
+            fail($sformatf("event %0d (kind %0d): IRQ_STATUS bit %0d set at %t but register %02h reads %08h at %t, without the event",
+                           t, kind, b, bus_time[ids[2 * flag_read]], count_reg, value, bus_time[ids[2 * r + 1]]));
+        end
+        // The reads before the first new value were still old: that bounds the latency from above
+        foreach (ids[i])
+          if (i == 2 * (flag_read - 1) || i == 2 * (count_read - 1) + 1) begin
+            real cycles = (bus_time[ids[i]] - event_time) / HCLK_NS;
+            if (cycles >= 20.0)
+              fail($sformatf("event %0d (kind %0d): register %02h still old %0.1f hclk cycles after the event", t, kind,
+                             i % 2 == 0 ? REG_IRQ_STATUS : count_reg, cycles));
+          end
+        foreach (ids[i])
+          if (i == 2 * flag_read || i == 2 * count_read + 1)
+            if ((bus_time[ids[i]] - event_time) / HCLK_NS > latency_max)
+              latency_max = (bus_time[ids[i]] - event_time) / HCLK_NS;
+      end
+      if (kind == 3) begin
+        for (int r = 0; r < STATUS_READS; r++) begin
+          logic [31:0] value = bus_result[ids[2 * r + 1]];
+          if (value[0]) begin
+            level_seen = 1;
+            if (value[31:16] != 16'(alarms))
+              fail($sformatf("event %0d: ALARM reads %08h, the level without its rise", t, value));
+          end
+        end
+        if (!level_seen)
+          fail($sformatf("event %0d: ALARM never showed the alarm level", t));
+      end
+
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_expect(REG_IRQ_STATUS, 32'h0);
+    end
+    $display("status events: %0d, each flag and count seen within %0.1f hclk cycles of its event", STATUS_EVENTS,
+             latency_max);
+  endtask
+
   // RUN SELECTION
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -1134,6 +1417,8 @@ module motion_stats_tb;
       "frame_change": run_frame_change();
       "ahb_traffic": run_ahb_traffic();
       "ties": run_ties();
+      "reset_ahb_events": run_reset_ahb_events();
+      "status_events": run_status_events();
       default: fail({"unknown test ", test_name});
     endcase
     while (bus_queue.size() != 0 || address_busy || data_busy)

@@ -68,14 +68,14 @@ module crossing_checks #(
   input logic             clk,
   input logic             rst_n,
   input logic             req,
-  input logic             last_seen,
+  input logic             ack,
   input logic [WIDTH-1:0] word_async
 );
 
   logic capture;
   int captures = 0;
 
-  assign capture = rst_n && req && !last_seen;
+  assign capture = rst_n && req && !ack;
 
   always @(posedge clk)
     if (capture) captures <= captures + 1;
@@ -112,6 +112,6 @@ bind ms_cross_receive crossing_checks #(
   .clk        (clk),
   .rst_n      (rst_n),
   .req        (req),
-  .last_seen  (last_seen),
+  .ack        (ack),
   .word_async (word_async)
 );
