@@ -16,7 +16,7 @@ ci-lock:
 	signoff lock
 
 ci-design:
-	signoff run signoff/sad_partition.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_sad_partition
+	signoff run signoff/sad_partition.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_sad_partition
 	signoff run signoff/motion_stats.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_motion_stats
 
 # The assertions and the proof behind the timing exceptions

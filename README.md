@@ -178,7 +178,7 @@ is built; it may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage, the exception checks, model tests, the partition flow through global placement with its checks, the early `signoff` runs of both levels, the floorplan check, the tally test and the hand-off names' stop |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage of both levels, the exception checks, model tests, the partition flow through global placement with its checks, the early `signoff` runs of both levels, the floorplan check, the tally test and the hand-off names' stop |
 | `make sim` | all bench runs with Verilator; `make sim-c13 sim-c16 sim-c20` run the workload at other sizes |
 | `make unit-sim` | the partition unit bench at C = 12, 13, 16 and 20 |
 | `make alarm-stop` | the four-cycle alarm stop and release on the array clocks |
