@@ -6,7 +6,7 @@ concrete cases through it and recomputed its budgets. A second review of the rev
 crossings, the clock stop and the IR run. Every fault they could show is listed below with its fix. The fixes are
 part of the specification.
 
-Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make sim`` and by ``signoff run
+Coverage marked "passes" ran clean at commit ed72976, and that of rows 7, 14 and 15 again at commit e353325 (the bench runs by ``make sim`` and by ``signoff run
 --only bench``, the own tests by their make targets). Coverage marked "planned" does not exist yet. Bench runs are
 ``+test=NAME`` runs of ``tb/motion_stats_tb.sv``.
 
@@ -66,9 +66,10 @@ Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make s
        that beat is lost. After ``hresetn`` alone an event receiver whose last-seen flop resets to 0 raises a
        false interrupt. After ``rst_n`` alone a threshold sent once is lost while AHB reads back the new value.
      - moderate
-     - Port ready and valid flops cleared one edge before the logic behind them. Crossings carry held levels,
-       receivers load the synchronized level after reset, and config is sent in a loop.
-     - ``reset_core``, ``reset_ahb`` (pass)
+     - Port ready and valid flops cleared one edge before the logic behind them. Crossings carry held levels, a
+       receiver in reset holds its acknowledge low so that a request waits for its release, and config is sent
+       in a loop.
+     - ``reset_core``, ``reset_ahb``, ``reset_ahb_events`` (pass)
    * - 8
      - At 290 x 223 um the cluster leaves a west part 106 um wide. Three stacked ring macros need 252 um of
        height, and three columns of them leave 6 um for the pin channels and the west logic.
@@ -122,11 +123,22 @@ Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make s
      - A reset of the sending side alone of a clock crossing changes the request level, and the receiver sees an
        event that never happened.
      - moderate
-     - Four-phase request and acknowledge, only the request's rise is an event, the acknowledge follows the
-       level, receivers load last-seen from the synchronized level after their reset, and senders wait for
-       the acknowledge to fall.
-     - ``reset_core``, ``reset_ahb`` with no false interrupt (pass), signoff's crossings on the routed top
-       (11 schemes, pass), ``crossing_word_settled`` in ``make exceptions`` (pass)
+     - Four-phase request and acknowledge. A receiver takes one word for each request; its acknowledge follows
+       the synchronized request one edge later and is held low in its reset. A sender's reset lowers the
+       request, which takes nothing, and senders wait for the acknowledge to fall.
+     - ``reset_core``, ``reset_ahb`` with no false interrupt, ``reset_ahb_events``, ``status_events`` (pass),
+       signoff's crossings on the routed top (11 schemes, pass), ``crossing_word_settled`` in ``make
+       exceptions`` (pass)
+   * - 15
+     - A receiver acknowledged every request while in reset, so the status snapshots sent while ``hresetn`` alone
+       was low were dropped, and input errors, frame starts and alarm rises in that time never set IRQ_STATUS. A
+       snapshot also flagged the events of its load cycle, which its counts took in only at the next pass, and
+       could carry the alarm level one rise ahead of its count.
+     - moderate
+     - A receiver's acknowledge is held low in its reset, so a request waits and its word is taken after release.
+       A snapshot carries the flags of the events that its counts include, and the alarm level that goes with its
+       count.
+     - ``reset_ahb_events``, ``status_events`` (pass; both fail on the crossing as it was before commit e353325)
 
 Checked and found sound
 -----------------------

@@ -271,7 +271,9 @@ West port, pixels
 Each row is one header beat (``pix_sol`` high, timestamp in ``pix_data[31:0]``) followed by 30 pixel beats. The
 header of row 0 also has ``pix_sof`` high. A beat counts only when it is accepted, and the engine makes no
 assumption about how long the sender holds ``pix_valid``. ``pix_ready`` is low while a short row is padded,
-during a reset, and when the row store or the ring is full.
+during a reset, when the row store or the ring is full, after the row that completes a tile row until that tile
+row's eight TILE records have left the gradient unit, in cycles in which the scheduler reads the row store, and at
+a frame start until the scheduler has taken up the frame that it ends.
 
 East port, records
 ------------------
@@ -300,9 +302,10 @@ until the record is taken.
 
 * ``frame`` is the 4 least significant bits of the number of frames started since core reset. The first frame
   after reset is 0.
-* VECTOR records come in block order, one per block of each searched block row. A ROW_MEAN record follows the
-  59th vector of its row. TILE records come in tile-row order, columns 0 to 7.
-* Records of one kind keep that order. The order between kinds is free.
+* VECTOR records come in block order, one per block of each searched block row. TILE records come in tile-row
+  order, columns 0 to 7.
+* Records of one kind keep that order. The order between kinds is free, except that a ROW_MEAN record is always
+  sent after the 59th VECTOR record of its row.
 * Kinds disabled in CTRL are dropped before the east port. The search and the gradient unit run as usual.
 
 Broadcast link
@@ -419,8 +422,10 @@ cycles. All responses are OKAY. Addresses not listed read 0 and ignore writes, a
 
 * A CTRL or THRESHOLD write reaches the core within 20 ``hclk`` cycles. ``threshold`` at the sensor then equals
   the register.
-* ALARM, FRAMES and the IRQ_STATUS event bits follow the core within 20 ``hclk`` cycles. After a core reset alone
-  ALARM and FRAMES read 0 again within that time, and after an AHB reset alone they read the core's values again.
+* ALARM, FRAMES and the IRQ_STATUS event bits show an event within 20 ``hclk`` cycles of the ``clk`` edge at
+  which the west port accepts the beat that causes it, or at which the alarm changes at the sensor. After a core
+  reset alone ALARM and FRAMES read 0 again within 20 ``hclk`` cycles of its release, and after an AHB reset alone
+  they read the core's values again.
 * TEMP is captured within three ``hclk`` edges of a ``temp_valid`` toggle.
 
 Where requests meet
@@ -485,4 +490,5 @@ Where requests meet
        two results.
    * - east port
      - VECTOR, ROW_MEAN and TILE records ready together
-     - The order between kinds is free. Within a kind the order is fixed.
+     - The order between kinds is free, except that a ROW_MEAN record is always sent after the 59th VECTOR
+       record of its row. Within a kind the order is fixed.

@@ -209,7 +209,8 @@ The sensor's alarm stops the array clocks of all four partitions through exactly
 
 Release takes the same path. When the alarm falls at N, the first array edge is N+4. No stage can be added,
 so the routes of the stop nets around the sensor must fit one cycle (see Sizes and margins). The three flops have
-no reset and follow the alarm at each edge. The alarm is thus obeyed during and after a core reset.
+no reset and follow the alarm at each edge. The alarm is thus obeyed during and after a core reset. During the
+reset the sensor compares with the reset value of THRESHOLD.
 
 Inside the partition, ``array_edge`` is high in a cycle at whose end the array clock has an edge (``stop_q`` low,
 or ``scan_en`` high). The link side keeps the free clock while the array is stopped and backpressures through
@@ -289,7 +290,10 @@ What each reset clears when it is asserted alone:
      - kept, then the register reset values once the registers are released
    * - status snapshot (alarm count, frame count, error count, event flags)
      - cleared; ALARM and FRAMES read 0 once the next snapshot arrives
-     - kept in the core; read back within a few cycles after release
+     - kept in the core. A snapshot that the core sends while the registers are in reset waits for their
+       release, so ALARM and FRAMES read the core's values again and IRQ_STATUS has the bits of the events
+       during the reset within 20 ``hclk`` cycles of the release. An event less than 20 ``hclk`` cycles before
+       ``hresetn`` is asserted may set its bit after the release or be cleared by the reset.
    * - AHB front end
      - kept
      - cleared while ``hresetn`` is low
@@ -320,14 +324,17 @@ the first edge after the pin changes.
      - not affected
    * - ``ahb_readyout``
      - not affected
-     - High while ``hresetn`` is low. After release it is low for a transfer accepted before the registers are
-       released (two ``hclk`` edges), and high otherwise.
+     - High while ``hresetn`` is low. After release, a transfer whose address phase is taken at the first
+       ``hclk`` edge gets one wait state, and every later transfer none.
    * - ``ahb_rdata``, ``ahb_resp``
      - not affected
      - ``ahb_resp`` is always OKAY. ``ahb_rdata`` is only valid in a completing read data phase.
    * - ``irq``
-     - Not raised by the reset. Alarm rises after release raise it as usual.
-     - Low during reset, and no false interrupt after release.
+     - Not raised by the reset itself. An alarm that a THRESHOLD below its reset value holds can fall during the
+       reset, because the sensor sees the reset value, and its return after release counts as a rise and sets
+       ``alarm_rise``. Alarm rises after release raise it as usual.
+     - Low during reset, and after release until IRQ_ENABLE is written again. Only events that the core counted
+       set IRQ_STATUS bits, those during the reset included, so no interrupt is false.
    * - partition ``bcast_ready``, ``rslt_valid``
      - Low while the partition's ``rst_n`` (the top's ``rst_core_n``) is low or ``reset_pending`` is set.
      - not affected
@@ -357,10 +364,14 @@ gates to enable registers. The partition's flow leaves ``scan_en`` free during r
 Clock-domain crossings
 ----------------------
 
-Crossings between ``clk`` and ``hclk`` carry held levels with a four-phase request and acknowledge. Only the
-request's rise is an event. The acknowledge follows the synchronized request level, and a sender waits for the
-acknowledge to fall before it raises a new request. A receiver loads its last-seen value from the synchronized
-level on its first cycle after its reset. A reset of one side alone therefore creates no event.
+Crossings between ``clk`` and ``hclk`` carry held levels with a four-phase request and acknowledge. A sender
+loads its word as it raises the request, and waits for the acknowledge to fall before it raises a new one. A
+receiver takes the word once for each request, in the first cycle out of reset in which it sees the synchronized
+request high and not yet acknowledged. Its acknowledge is a flop that follows the synchronized request one edge
+later and is held low while the receiver is in reset. A request that is high during a reset of the receiver
+therefore waits, and its word is taken in the receiver's first cycle after release; a request that the receiver
+took just before its reset may be taken once more after it. A reset of the sender alone lowers the request, which
+takes nothing. Neither reset alone loses a word or creates an event that did not happen.
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +386,11 @@ level on its first cycle after its reset. A reset of one side alone therefore cr
        few cycles after a core reset.
    * - status snapshot
      - ``clk`` to ``hclk``
-     - Alarm level, alarm count, frame count, error count and the event flags since the last snapshot (input
-       error, alarm rise, frame start), sent in a continuous loop. The ``hclk`` side ORs the flags into IRQ_STATUS
-       at each captured snapshot.
+     - Alarm level, alarm count, frame count, error count, and the flags (input error, alarm rise, frame start) of
+       the events that these counts include and no earlier snapshot carried, sent in a continuous loop. A
+       snapshot's flags and counts thus describe the same events, and its alarm level is taken in the cycle of
+       its counts, so a rise shows in the level only once it is counted. The ``hclk`` side ORs the flags into
+       IRQ_STATUS at each captured snapshot.
    * - temperature
      - sensor to ``hclk``
      - ``temp_valid`` toggles asynchronously. It passes a two-flop synchronizer, and a toggle captures
