@@ -6,8 +6,9 @@ concrete cases through it and recomputed its budgets. A second review of the rev
 crossings, the clock stop and the IR run. Every fault they could show is listed below with its fix. The fixes are
 part of the specification.
 
-Coverage marked "passes" ran clean at commit ed72976, and that of rows 7, 14 and 15 again at commit e353325 (the bench runs by ``make sim`` and by ``signoff run
---only bench``, the own tests by their make targets). Coverage marked "planned" does not exist yet. Bench runs are
+Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make sim`` and by ``signoff run
+--only bench``, the own tests by their make targets), and that of rows 7, 14 and 15 ran clean again at commit
+91efd1e, in make signoff run 8. Coverage marked "planned" does not exist yet. Bench runs are
 ``+test=NAME`` runs of ``tb/motion_stats_tb.sv``.
 
 .. list-table::

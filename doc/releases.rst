@@ -41,8 +41,18 @@ release's row is completed in the commit that records its run.
        partition mutants 10 and 30 by the design's bench (partition mutants 96.7%, was 90.0%); corrected run
        table rows; the same routed databases as release 1.1
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
+   * - 1.2
+     - (the commit that records its run)
+     - make signoff run 8 on commit 91efd1e (``runs/signoff_all_6.rst``): partition route run 11 and sign-off run
+       16, top route run 19 with its Vt ECO and sign-off run 14
+     - 2026-12-23
+     - the status crossing repaired (events during an AHB reset reach IRQ_STATUS, a snapshot's flags go with its
+       counts), two bench runs (``reset_ahb_events``, ``status_events``), the partition's mutants in CI, corrected
+       and completed documents; the top laid out again, the partition's database unchanged
+     - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
 
-Release 1.1.1's commit differs from commit a95ab5f, which its run was made on, only in the records and documents
+Release 1.2's commit differs from commit 91efd1e, which its run was made on, only in the records and documents
+(``runs/``, ``doc/``, the README). Release 1.1.1's commit differs from commit a95ab5f, which its run was made on, only in the records and documents
 (``runs/``, ``doc/``, the README). Release 1.1's commit differs from commit 32ad8e0, which the run was made on, in the records and documents
 (``runs/``, ``doc/``, the README), in a target that ``make signoff`` does not run (``make partition-pins-bad``,
 added to ``mk/flow_top.mk`` with ``flow/motion_stats/partition_pins_bad.tcl``) and in ``scripts/drc_windows.py``,

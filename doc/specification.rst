@@ -493,7 +493,7 @@ their scan input while ``scan_en`` is high, so the bound from ``temp_code`` capt
      - ``motion_stats`` without the ``scan_mode`` gate
 
 The assertions are in ``tests/exceptions/exception_checks.sv`` and the proof in
-``tests/exceptions/shift_sensor_gate.ys``. ``make exceptions`` runs the ten bench runs with the assertions bound,
+``tests/exceptions/shift_sensor_gate.ys``. ``make exceptions`` runs the twelve bench runs with the assertions bound,
 fails unless each assertion was triggered at least once, and runs the proof. ``make exceptions-bad`` builds the
 four bad copies under ``build/exceptions/`` and passes only if each one fails on its own check.
 

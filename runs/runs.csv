@@ -79,3 +79,11 @@ route,sad_partition,9,a95ab5f,,,,,0,,,make signoff run 7 (release 1.1.1) from a 
 final,sad_partition,15,a95ab5f,31.67,0,9.63,0,0,4333.5,,make signoff run 7 on partition route run 9; SIGNOFF PASS (29 passed) with the release bars; figures equal to run 14; mutants 29 of 30 (96.7%) and control 17 of 20 by the design's bench with test=ties
 route,motion_stats,17,a95ab5f,,,,,0,,,make signoff run 7 on partition route run 9; 370437 um of wire; 0 markers
 eco,motion_stats,17,a95ab5f,5.33,0,1.32,0,0,4532.4,,make signoff run 7; Vt ECO on route run 17 (the same 29 cells); 6_final.odb equal byte for byte to route run 16 after its Vt ECO; top sign-off run 13 SIGNOFF PASS with the release bars (30 passed); 17 of 17 steps passed
+route,sad_partition,10,91efd1e,,,,,0,,,trial build beside the status crossing's repair (its flow reads no file that changed after 2373e20); 6_final.odb equal byte for byte to partition route runs 6 to 9
+route,motion_stats,18,91efd1e,,,,,0,,,trial build with the repaired status crossing on partition route run 10; global-route repair stopped at -20.7 ps with u_ring's 1.6 derate (u_gradient accumulator); 0 markers
+eco,motion_stats,18,91efd1e,2.90,0,2.05,0,0,4562.0,,Vt ECO on route run 18: 0 cells under its 2 ps margin (+2.90 ps setup at SS and +2.05 ps hold at FF); top sign-off run 15 without a partition report ran every check (levels failed on that; power and IR lacked the copies' 50.5 mW each)
+route,sad_partition,11,91efd1e,,,,,0,,,make signoff run 8 (release 1.2) from a clean checkout; 6_final.odb equal byte for byte to partition route runs 6 to 10; views equal to run 9's
+final,sad_partition,16,91efd1e,31.67,0,9.63,0,0,4333.5,,make signoff run 8 on partition route run 11; SIGNOFF PASS (29 passed) with the release bars; figures equal to run 15; twelve bench runs; mutants 29 of 30 and control 17 of 20 by the design's bench
+route,motion_stats,19,91efd1e,,,,,0,,,make signoff run 8 on partition route run 11; 6_final.odb equal byte for byte to route run 18; 369568 um of wire; 0 markers
+eco,motion_stats,19,91efd1e,2.90,0,2.05,0,0,4562.0,,make signoff run 8; Vt ECO on route run 19 swapped nothing (+2.90/+2.05 ps); top sign-off run 14 SIGNOFF PASS with the release bars (30 passed); IR 1.32%/1.34%/0.15%; power 278.7 mW; 17 of 17 steps passed
+final,motion_stats,16,91efd1e,2.90,0,2.05,0,0,4562.0,,signoff run --record on the build of make signoff run 8 (top route run 19, partition sign-off run 16); SIGNOFF PASS (29 passed; record not applicable while writing); wrote runs/signoff.csv with the figures of top sign-off run 14

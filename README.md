@@ -10,9 +10,9 @@ sensor; four copies of the hardened partition `sad_partition` do the search. The
 
 ![Routed top level](runs/motion_stats_route.png)
 
-The picture is the routed top of release 1.1 (top route run 16 after its Vt ECO, the same database as top route run
-17 of release 1.1.1, `make picture-motion_stats
-PICTURE_DATABASE=6_final.odb PICTURE_FILE=runs/motion_stats_route.png`), with each standard cell coloured by the
+The picture is the routed top of release 1.2 (top route run 19, which its Vt ECO left unchanged, `make
+picture-motion_stats PICTURE_DATABASE=6_final.odb PICTURE_FILE=runs/motion_stats_route.png`), with each standard
+cell coloured by the
 top-level unit that holds it. Rings 3 and 4 stand at the west with the three row buffers against them near the pixel
 pins, and rings 0 to 2 form a column further east. The gradient unit fills the space around the west column, and
 the scheduler and ring logic lie between the two columns. The four 100.449 um partitions form a mirrored 2x2
@@ -24,132 +24,115 @@ picture (`runs/motion_stats_route_mesh.png`). `runs/sad_partition_route.png` dra
 ## Status
 
 Releases are listed in `doc/releases.rst` (version, commit, make signoff run, what changed). A clone holds no
-tags, so the table names each release's commit: release 1.0 is commit 27d4a33, release 1.1 is commit a53ab6c, and
-release 1.1.1 is commit ae2a1dd.
+tags, so the table names each release's commit: release 1.0 is commit 27d4a33, release 1.1 is commit a53ab6c,
+release 1.1.1 is commit ae2a1dd, and release 1.2 is the commit that adds its row to that table.
 
-**Release 1.1.1: both levels are signed off with the release bars from one `make signoff` run on a clean
-checkout.** `make signoff SIGNOFF_FLAGS=--release` ran whole from a fresh clone of commit a95ab5f, with `build/`
-an empty link and an empty `HOME` (make signoff run 7, 2 h 34 min, `runs/signoff_all_5.rst`, summary log
-`runs/signoff_all_5.log`). It built partition route run 9 and top route run 17 with its Vt ECO, and all 17 steps
-passed: partition sign-off run 15 and top sign-off run 13 both end in SIGNOFF PASS (29 and 30 checks passed), and
+**Release 1.2: both levels are signed off with the release bars from one `make signoff` run on a clean
+checkout.** `make signoff SIGNOFF_FLAGS=--release` ran whole from a fresh clone of commit 91efd1e, with `build/`
+an empty link and an empty `HOME` (make signoff run 8, 2 h 29 min, `runs/signoff_all_6.rst`, summary log
+`runs/signoff_all_6.log`). It built partition route run 11 and top route run 19 with its Vt ECO, and all 17 steps
+passed: partition sign-off run 16 and top sign-off run 14 both end in SIGNOFF PASS (29 and 30 checks passed), and
 flat timing, scan shift, the four-state run, the targets, the summed IR drop, the exception checks, the alarm stop
-on the final netlists, the mutant proofs and the hand-off of both levels pass. The routed databases are the same
-files as release 1.1's (partition route run 8, top route run 16 after its Vt ECO; the partition's is also release
-1.0's), and every sign-off figure equals release 1.1's except the bench's wall time and the partition's mutant
-count. `.ci/run` passed 9 of 9 steps on a clone of the same commit beside it. Releases 1.0 and 1.1 stay buildable
-from their commits.
+on the final netlists, the mutant proofs and the hand-off of both levels pass. The partition's routed database is
+the same file as in every earlier release; the top was laid out again, because its RTL changed. `.ci/run` passed 9
+of 9 steps on a clone of the same commit beside it (16.7 min). Earlier releases stay buildable from their commits.
 
-Release 1.1.1 adds one bench run to release 1.1 and changes no design, constraint or flow file:
+Release 1.2 changes the top's RTL, the bench, CI and the documents:
 
-- **Tie test.** The bench's tenth run, `ties`, checks 16 block rows against the model on a scene whose texture
-  repeats along the diagonal, so that 642 of its 944 blocks win by a tie of sum and distance, across vertical
-  offsets, partitions and column groups (`doc/reference_model.rst`, section Cases). It catches partition mutants 10
-  and 30, which change one column's distance and had been caught only by the partition's unit bench. Partition
-  sign-off run 15 counts 29 of 30 mutants by the design's bench alone (96.7%, 90.0% in release 1.1), and mutant 18
-  passes the run, as its proof says it must (`runs/sad_partition_mutants.rst`).
-- **Records.** The run table's Vt ECO rows of release 1.0 give 203 RVT to LVT and 57 LVT to SLVT swaps, and the
-  ECO timing record notes the partition ECO's later change.
-
-Release 1.1 corrected the release 1.0 hand-off:
-
-- **Partition pin limits.** The partition's views now carry `max_transition` (320 ps, its own slew limit) on every
-  signal input and a `max_capacitance` on every output, from its port buffer's spare load and the view's own
-  transition at 320 ps (`flow/lib/view_limits.tcl`, `runs/sad_partition_views_1.rst`). Release 1.0's top, timed
-  on these views with sign-off's parasitics, had 19 copy inputs over 320 ps (worst 515.6 ps at
-  `u_sad1/scan_in[0]`), which its sign-off could not see. The top was built again on the new views: the final
-  report of top route run 16 reads 0 of 476 copy pins over their limits, worst input slew 229.7 ps
-  (`u_sad3/bcast_data[53]`) and worst output load 28.47 fF of 87.37 (`u_sad2/scan_out[0]`), and sign-off's
-  electrical check now holds those pins too.
-- **Flow timing agrees with sign-off.** The Vt ECO read the top's setup 17 ps worse than sign-off (-20.7 against
-  -3.9 ps) because u_ring's 1.6 net derate for global-route repair stayed in every later SDC and the port delays'
-  reference register was chosen before the parasitics were read. The ECO stages now clear the derates and read the
-  SDC after the SPEF; over the 542 worst endpoints setup then agrees within 0.27 ps and hold within 0.25 ps
-  (`runs/motion_stats_timing_compare_1.rst`), so the Vt ECO's margin is 2 ps. On top route run 16 it read -3.14 ps
-  before and +5.46 ps after 29 swaps, where top sign-off run 12 reads +5.3 ps. The repair margins of the main flow
-  stay as they were, for the reasons in that record.
-- **Mutants 18 and 90** of the partition are proved equivalent by `make mutants-prove`, each with a bad copy that
-  must fail. No scene can show mutant 18: the row before a scored row 7 always has the same group and vertical
-  offset (`runs/sad_partition_mutants.rst`).
-- **Planned size.** The specification (section Sizes and margins, Cells) gives each unit's cells as built beside
-  the plan's 22,000 and 14,000.
-- **Hand-off names** are required on the command line, with the release (`HANDOFF_RELEASE`), and the manifests
-  name it; `make signoff` refuses to start without them (`make handoff-names-bad`, in CI).
-- **Picture** by unit without the mesh (above); **check-targets** gives each clock its own port-register spread;
-  comments that said what the code does not do are corrected.
-- **DRC sample.** Sign-off runs the flow's deck on 36 of the partition's 121 windows and 208 of the top's 1,036 in
-  each run. Further seeds ran on both final databases (`runs/drc_sample_1.rst`). With 20 seeds on the partition
-  and 14 on the top, every run clean, 102 of the partition's 121 windows and 785 of the top's 1,036 have been
-  checked (84.3% and 75.8%; 73.8% and 66.9% of the area counted 1 um inside each clip). Most of the partition's
-  unchecked windows lie over its register-file banks.
+- **Status crossing.** Events while `hresetn` alone was low never set IRQ_STATUS, because the `hclk` receiver
+  acknowledged and dropped every snapshot sent during its reset; and a snapshot could flag an event one pass before
+  its counts (or carry the alarm level one rise ahead of its count). A receiver's acknowledge is now a flop held low
+  in reset, so a request waits for the release, and a snapshot carries the flags of exactly the events that its
+  counts include. The specification's section Clock-domain crossings and its resets tables state this
+  (`runs/status_crossing_1.rst`, design review row 15).
+- **Two bench runs**, twelve in all: `reset_ahb_events` (an input error, a frame start and an alarm rise inside an
+  AHB reset, read back after the release, IRQ_STATUS within 12.0 `hclk` cycles of it at most) and `status_events`
+  (96 events swept across the snapshot loop, flag and count checked to arrive in one pass, and both within 13.1
+  `hclk` cycles of the event at most). Both fail on release 1.1.1's RTL and pass now.
+- **CI runs the partition's mutants** as well as the top's (165 s in the CI run above).
+- **Documents.** ROW_MEAN is always sent after the 59th VECTOR record of its row; the full list of when `pix_ready`
+  is low; the AHB wait state after a reset; when the 20 `hclk` cycles of the status registers start; what an event
+  just before an AHB reset does; and that a core reset under an alarm held by a low THRESHOLD ends in an alarm rise.
+- **New layout of the top.** The changed netlist moved the placement and the tree. The Vt ECO found nothing under
+  its 2 ps margin. Every limit is met, with less room than in release 1.1.1 in three places: setup at SS (+2.9 ps,
+  was +5.3), the `clk` port-register skew (42.5 ps of 44.4, was 11.8) and flat hold out of the copies (+1.3 ps, was
+  +3.3).
 
 Before and after, worst paths at SS (setup) and FF (hold), sign-off's parasitics:
 
-| check | release 1.0 (make signoff run 5: top route run 14, top sign-off run 10) | release 1.1 (make signoff run 6: top route run 16, top sign-off run 12) |
+| check | release 1.1.1 (make signoff run 7: top route run 17, top sign-off run 13) | release 1.2 (make signoff run 8: top route run 19, top sign-off run 14) |
 |---|---|---|
-| partition setup / hold | +31.7 ps / +9.6 ps (partition sign-off run 12) | +31.7 ps / +9.6 ps (partition sign-off run 14, same database) |
-| top setup | +18.9 ps, `pix_data[61]` | +5.3 ps, `pix_data[22]` to `u_west/skid_beat[22]` |
-| top hold | +1.6 ps, `u_gradient` scan input | +1.3 ps, `pix_data[3]` to `u_west/skid_beat[3]` |
-| flat timing func setup / hold | +18.9 ps / +1.6 ps | +5.3 ps / +1.3 ps |
-| flat timing, out of the copies (hold) | +4.2 ps | +3.3 ps (`u_sad2/rslt_data[0]` into `u_merge`) |
-| flat timing shift setup / hold | +2,370.3 ps / +1.6 ps | +2,375.0 ps / +1.3 ps |
-| Vt ECO | 260 cells swapped at a 10 ps margin (203 RVT to LVT, 57 LVT to SLVT) | 29 cells at a 2 ps margin |
+| partition setup / hold | +31.7 ps / +9.6 ps (partition sign-off run 15) | +31.7 ps / +9.6 ps (partition sign-off run 16, same database) |
+| top setup | +5.3 ps, `pix_data[22]` to `u_west/skid_beat[22]` | +2.9 ps, `u_ring/read_macro_q[0]` to `u_broadcast/queue[2][26]` |
+| top hold | +1.3 ps, `pix_data[3]` to `u_west/skid_beat[3]` | +2.1 ps, `u_east/skid_valid` to the scan input of `u_east/res_valid` |
+| flat timing func setup / hold | +5.3 ps / +1.3 ps | +2.9 ps / +1.3 ps (`u_sad0/u_link/rslt_data[8]` into `u_merge`) |
+| flat timing shift setup / hold | +2,375.0 ps / +1.3 ps | +2,367.8 ps / +1.3 ps |
+| port-register skew, `clk` at SS | 11.8 ps | 42.5 ps (`u_east/res_data[57]`), limit 44.4 ps |
+| Vt ECO | 29 cells at a 2 ps margin | none at a 2 ps margin |
 
-The top's setup is now what the flow's timer asks for and no more: release 1.0's +18.9 ps came from swaps that
-the ECO's wrong reading asked for. Both pixel-port figures sit on the port's narrow window between hold at FF and
-setup at SS.
+What releases 1.0, 1.1 and 1.1.1 changed is in `doc/releases.rst`, with their records
+(`runs/signoff_all_3.rst` to `runs/signoff_all_5.rst`).
 
 Figures come from the runs named in the right-hand column (records in `runs/`, rows in `runs/runs.csv`). All of
-them come from make signoff run 7 at commit a95ab5f: partition route run 9, partition sign-off run 15, top route
-run 17 after its Vt ECO, top sign-off run 13 and the own checks of that run.
+them come from make signoff run 8 at commit 91efd1e: partition route run 11, partition sign-off run 16, top route
+run 19 after its Vt ECO, top sign-off run 14 and the own checks of that run.
 
 | target (from the requirements) | measured | run |
 |---|---|---|
 | 64 cycles per column group | 384 cycles per block, 6 groups at `SAD_COLUMNS` = 12 | bench workload, every sign-off run |
-| partition cells (22,000 planned; the specification's 44,000, which sign-off passes up to 1.5 times) | 28,992 at synthesis without buffers and ties (30,994 with them), 32,594 placed | partition sign-off run 15 |
-| top cells (14,000 planned; the specification's 28,000, which sign-off passes up to 42,000) | 28,837 at synthesis without buffers and ties (30,908 with them), 837 over 28,000 and within the size check; 34,682 placed | top sign-off run 13 |
-| bench on RTL, ten runs | all pass | `make sim`, CI, every sign-off run |
-| RTL against the netlists | pass at both levels | partition sign-off run 15, top sign-off run 13 |
-| mutants (release bars) | partition 29 of 30 and 17 of 20 by its bench (the top bench's ten runs), which is what a release counts, 29 and 19 with the unit bench added; survivors 18 and 90 proved equivalent by `make mutants-prove`, control 94 and 104 caught by the unit bench only; top 28 of 30 and 16 of 20; the top's six survivors: five proved equivalent, mutant 12 reorders record kinds, whose order the specification leaves free | sign-off runs 15 and 13, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
-| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 15 and 13 |
-| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 15 |
-| top setup and hold, extracted, both modes, SS and FF | +5.3 ps setup at SS, +1.3 ps hold at FF (pixel inputs) | top sign-off run 13 |
-| flat timing across both levels | pass in func and shift: +5.3 ps setup at SS and +1.3 ps hold at FF (func), +2,375.0 and +1.3 ps (shift); into the copies +83.6 ps of setup and +46.4 ps of hold or more, out of them +163.5 and +3.3 ps or more | `make flat-timing` in make signoff run 7 |
-| alarm stop in flat timing | the three hops and the four gate enables timed: +399.9 ps or more of setup at SS, +22.5 ps or more of hold at FF | `make flat-timing` in make signoff run 7 |
-| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates` in make signoff run 7 |
-| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 15 |
-| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 13 |
-| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum` in make signoff run 7 |
-| slew and capacitance | partition pass; top pass, worst 275.3 ps of 320 at SS and 9.0 fF of 15, the copies' pins included (worst 229.7 ps and 28.47 fF in the flow's final report) | sign-off runs 15 and 13 |
-| clock slew, 60 ps at TT | partition 23.3 ps; top 25.7 ps | sign-off runs 15 and 13 |
-| port-register skew (5% of the period) | partition 24.9 ps, top 11.8 ps (`clk`) and 5.1 ps (`hclk`), against 44.4 ps | sign-off runs 15 and 13 |
-| DRC (a sample of windows) and LVS | pass at both levels (the top on the flat GDS); DRC on 36 of 121 and 208 of 1,036 windows a run, 102 of 121 and 785 of 1,036 windows checked over 21 and 15 runs, every run clean | sign-off runs 15 and 13, `runs/drc_sample_1.rst` |
-| router markers | 0 at both levels | sign-off runs 15 and 13 |
-| power on the workload | 279.0 mW (each partition 50.5 mW) | top sign-off run 13 and partition sign-off run 15 |
-| SLVT at most 28% | partition 0.6%, top 17.5% | `make check-targets` in make signoff run 7 |
+| partition cells (22,000 planned; the specification's 44,000, which sign-off passes up to 1.5 times) | 28,992 at synthesis without buffers and ties (30,994 with them), 32,594 placed | partition sign-off run 16 |
+| top cells (14,000 planned; the specification's 28,000, which sign-off passes up to 42,000) | 28,876 at synthesis without buffers and ties (30,938 with them), 876 over 28,000 and within the size check; 34,891 placed | top sign-off run 14 |
+| bench on RTL, twelve runs | all pass | `make sim`, CI, every sign-off run |
+| RTL against the netlists | pass at both levels | partition sign-off run 16, top sign-off run 14 |
+| mutants (release bars) | partition 29 of 30 and 17 of 20 by its bench (the top bench's twelve runs), which is what a release counts, 29 and 19 with the unit bench added; survivors 18 and 90 proved equivalent by `make mutants-prove`, control 94 and 104 caught by the unit bench only; top 28 of 30 and 16 of 20; the top's six survivors: five proved equivalent, mutant 12 reorders TILE records against VECTOR and ROW_MEAN records, whose order the specification leaves free | sign-off runs 16 and 14, `runs/sad_partition_mutants.rst`, `runs/motion_stats_mutants.rst` |
+| coverage (90% lines and branches) | partition 97.8% and 97.5%, top 98.5% and 97.9% | sign-off runs 16 and 14 |
+| partition setup and hold, extracted, both modes, SS and FF | +31.7 ps setup at SS, +9.6 ps hold at FF | partition sign-off run 16 |
+| top setup and hold, extracted, both modes, SS and FF | +2.9 ps setup at SS (`u_ring` to `u_broadcast`), +2.1 ps hold at FF (`u_east` scan input) | top sign-off run 14 |
+| flat timing across both levels | pass in func and shift: +2.9 ps setup at SS and +1.3 ps hold at FF (func), +2,367.8 and +1.3 ps (shift); into the copies +34.7 ps of setup and +41.3 ps of hold or more, out of them +109.3 and +1.3 ps or more | `make flat-timing` in make signoff run 8 |
+| alarm stop in flat timing | the three hops and the four gate enables timed: +400.1 ps or more of setup at SS, +26.1 ps or more of hold at FF | `make flat-timing` in make signoff run 8 |
+| alarm stop on the final netlists | 3 edges to the last array edge after the rise, 4 to the first after the fall, every copy, 7 alarms each | `make alarm-latency-gates` in make signoff run 8 |
+| static IR drop, 1% per partition | 0.54% VDD, 0.60% VSS | partition sign-off run 16 |
+| static IR drop, 2% top (VDD, VDDS) | 1.32% VDD, 1.34% VSS, 0.15% VDDS | top sign-off run 14 |
+| summed drop to the partitions' cells, 3% | 1.94% at most (`u_sad1`, VSS: 9.40 plus 4.21 mV); each copy carried 50.47 mW in the top's IR run | `make ir-sum` in make signoff run 8 |
+| slew and capacitance | partition pass; top pass, worst 251.8 ps of 320 at SS and 10.5 fF of 15, the copies' pins included (worst 206.8 ps and 18.62 fF in the flow's final report) | sign-off runs 16 and 14 |
+| clock slew, 60 ps at TT | partition 23.3 ps; top 32.6 ps | sign-off runs 16 and 14 |
+| port-register skew (5% of the period) | partition 24.9 ps, top 42.5 ps (`clk`) and 3.9 ps (`hclk`), against 44.4 ps | sign-off runs 16 and 14 |
+| DRC (a sample of windows) and LVS | pass at both levels (the top on the flat GDS); DRC on 36 of the partition's 121 windows and 208 of the top's 1,036 a run; on the partition's database, unchanged since release 1.0, 102 of 121 windows checked by the runs of the DRC sample record, every run clean; on the top's new database only this run's 208 | sign-off runs 16 and 14, `runs/drc_sample_1.rst` |
+| router markers | 0 at both levels | sign-off runs 16 and 14 |
+| power on the workload | 278.7 mW (each partition 50.5 mW) | top sign-off run 14 and partition sign-off run 16 |
+| SLVT at most 28% | partition 0.6%, top 17.5% | `make check-targets` in make signoff run 8 |
 | partition square at 54% | 100.449 um square, 54.25% at the start | `make check-targets` |
 | channels at most 12 um | 11.91 um | `make check-targets` |
 | sensor within 20 um of each partition, 4 um halo, M1-M5 blockage | 2.14 to 2.21 um, halo and blockage present | `make check-targets` |
-| port-register clocks across the levels (5% of the period) | copies' registers 40 to 41 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets` in make signoff run 7 |
-| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 7 |
-| no unknown control output after reset | pass | `make xcheck`, make signoff run 7 |
+| port-register clocks across the levels (5% of the period) | copies' registers 34 to 35 ps before the top registers facing them, bound 44 ps (partition insertion 309 ps) | `make check-targets` in make signoff run 8 |
+| scan shift through every chain | partition 2 chains (3,489 flops), top 11 chains (18,048 flops), pass | `make scan-sim-LEVEL`, make signoff run 8 |
+| no unknown control output after reset | pass | `make xcheck`, make signoff run 8 |
 
-Noticed and not acted on: the top's setup at SS (+5.3 ps) and hold at FF (+1.3 ps) both sit on the pixel inputs,
-which leaves little room for a change at the top. The partition's views carry scalar setup and hold constraints,
-written at the SDC's driving cell, so a slower input slew than that (up to 229.7 ps at the copies now) is not priced
-in the top's timing; flat timing, which times the partition's netlist, reads +83.6 ps of setup into the copies.
-The copies' registers are 40 to 41 ps ahead of the top registers facing them, against a bound of 44 ps. The
+Noticed and not acted on: the top's setup at SS (+2.9 ps), its hold at FF (+2.1 ps), flat hold out of the copies
+(+1.3 ps) and the `clk` port-register skew (42.5 of 44.4 ps) leave little room, and a change of a few cells moved
+all four, so the next change at the top may need its own closure work. The partition's views carry scalar setup and
+hold constraints, written at the SDC's driving cell, so a slower input slew than that (up to 206.8 ps at the copies
+now) is not priced in the top's timing; flat timing, which times the partition's netlist, reads +34.7 ps of setup
+into the copies. The copies' registers are 34 to 35 ps ahead of the top registers facing them, against a bound of
+44 ps. The
 partition's clock reaches its port registers about 305 ps after its pin at SS (328 ps counted with the buffer that
 its own SDC puts on `clk`), and a tree trial cut it by 97 ps at global route (`runs/sad_partition_cts_1.rst`), but it
 needs both levels built again and is not in the flow; the top's `PARTITION_INSERTION` (345 ps) is still the figure
 of partition route run 4. The top's SDC bounds the sensor's asynchronous pins with a `set_max_delay` that sign-off
 drops, because the sensor's views have no arc to those pins; flat timing applies it again. The flow writes
 global route's u_ring derate into every later stage's SDC; the ECO stages clear it, and no other stage times after
-global route. The partition's routed ECO now constrains as the top's does, but was not run after that change. The
-size of the top (837 cells over the specification's 28,000 at synthesis) passes only by sign-off's 1.5 times
-allowance. `make -n test` stops at `signoff-tally-test`, because a dry run does not run the tally's stand-in steps;
+global route. The routed ECO stages (`make eco-sad_partition`, `make eco-motion_stats`) stay in the tree outside
+`make signoff` and CI, and no release's layout uses them. The partition's ran on partition route run 5 in a
+checkout of commit d0c9006 with the stage's files of commit 84c12c8 (`runs/sad_partition_eco_1.rst`), and was not
+run again after it came to constrain as the top's does; the top's trials are in `runs/eco_1.rst`. The size of the
+top (876 cells over the specification's 28,000 at synthesis) passes only by sign-off's 1.5 times allowance. `make -n test` stops at `signoff-tally-test`, because a dry run does not run the tally's stand-in steps;
 the real run passes. The flow was shown to repeat at its fixed thread counts on this machine only. Partition control
 mutants 94 and 104 (the link's reset-pending logic) are caught only by the partition's unit bench, which sign-off
 counts but a release does not; a longer alarm stop after the core reset did not show them at the top's ports.
+The bench cannot see a snapshot load, so `status_events` does not count how many of its 96 events fell in a load
+cycle; that some did is shown only by its failures on release 1.1.1's RTL. The config crossing's `clk` receiver
+changed with the status receiver and is tested only by the earlier runs (`reset_core`, `reset_ahb`,
+`ahb_traffic`).
 
 ## Layout of the repository
 
@@ -202,7 +185,7 @@ is built; it may be a link to a cache folder.
 | `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF and SDC of each level, timing reports, budgets, flat timing logs and the flat GDS under `build/handoff/`, with a checked manifest; needs `HANDOFF_RELEASE` and the run names of `mk/handoff.mk` (`make handoff-names-bad` shows the stop without them) |
 | `make partition-pins-bad` | the report of the copies' pin slews and loads, which the top's flow prints at placement, global route and the final report, on a view without limits, which it must refuse |
 | `make unit-cells-sad_partition`, `make unit-cells-motion_stats` | cells by unit in a level's database (`UNIT_STAGE`, default `6_final`), as the specification's cell table counts them |
-| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 2 h 34 min in make signoff run 7. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally. It refuses to start without the hand-off names, for example `make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.1.1 HANDOFF_RUN_sad_partition="partition route run 9" HANDOFF_RUN_motion_stats="top route run 17 with its Vt ECO" HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 15" HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 13"` |
+| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 2 h 29 min in make signoff run 8. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally. It refuses to start without the hand-off names, for example `make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.2 HANDOFF_RUN_sad_partition="partition route run 11" HANDOFF_RUN_motion_stats="top route run 19 with its Vt ECO" HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 16" HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 14"` |
 
 Each own check has a `-bad` target that feeds it a broken input and passes only when the check fails for the
 right reason. `scripts/drc_windows.py` lists the windows that sampled DRC runs have checked, from their window
