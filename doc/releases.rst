@@ -42,7 +42,7 @@ release's row is completed in the commit that records its run.
        table rows; the same routed databases as release 1.1
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
    * - 1.2
-     - (the commit that records its run)
+     - f4bfa18
      - make signoff run 8 on commit 91efd1e (``runs/signoff_all_6.rst``): partition route run 11 and sign-off run
        16, top route run 19 with its Vt ECO and sign-off run 14
      - 2026-12-23
@@ -52,7 +52,8 @@ release's row is completed in the commit that records its run.
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
 
 Release 1.2's commit differs from commit 91efd1e, which its run was made on, only in the records and documents
-(``runs/``, ``doc/``, the README). Release 1.1.1's commit differs from commit a95ab5f, which its run was made on, only in the records and documents
+(``runs/``, ``doc/``, the README). Among the records, ``runs/signoff.csv``, which sign-off's record check reads,
+holds the figures of top sign-off run 14 instead of release 1.1's. Release 1.1.1's commit differs from commit a95ab5f, which its run was made on, only in the records and documents
 (``runs/``, ``doc/``, the README). Release 1.1's commit differs from commit 32ad8e0, which the run was made on, in the records and documents
 (``runs/``, ``doc/``, the README), in a target that ``make signoff`` does not run (``make partition-pins-bad``,
 added to ``mk/flow_top.mk`` with ``flow/motion_stats/partition_pins_bad.tcl``) and in ``scripts/drc_windows.py``,
