@@ -114,8 +114,7 @@ all four, so the next change at the top may need its own closure work. The parti
 hold constraints, written at the SDC's driving cell, so a slower input slew than that (up to 206.8 ps at the copies
 now) is not priced in the top's timing; flat timing, which times the partition's netlist, reads +34.7 ps of setup
 into the copies. The copies' registers are 34 to 35 ps ahead of the top registers facing them, against a bound of
-44 ps. The
-partition's clock reaches its port registers about 305 ps after its pin at SS (328 ps counted with the buffer that
+44 ps. The partition's clock reaches its port registers about 305 ps after its pin at SS (328 ps counted with the buffer that
 its own SDC puts on `clk`), and a tree trial cut it by 97 ps at global route (`runs/sad_partition_cts_1.rst`), but it
 needs both levels built again and is not in the flow; the top's `PARTITION_INSERTION` (345 ps) is still the figure
 of partition route run 4. The top's SDC bounds the sensor's asynchronous pins with a `set_max_delay` that sign-off
@@ -125,7 +124,8 @@ global route. The routed ECO stages (`make eco-sad_partition`, `make eco-motion_
 `make signoff` and CI, and no release's layout uses them. The partition's ran on partition route run 5 in a
 checkout of commit d0c9006 with the stage's files of commit 84c12c8 (`runs/sad_partition_eco_1.rst`), and was not
 run again after it came to constrain as the top's does; the top's trials are in `runs/eco_1.rst`. The size of the
-top (876 cells over the specification's 28,000 at synthesis) passes only by sign-off's 1.5 times allowance. `make -n test` stops at `signoff-tally-test`, because a dry run does not run the tally's stand-in steps;
+top (876 cells over the specification's 28,000 at synthesis) passes only by sign-off's 1.5 times allowance.
+`make -n test` stops at `signoff-tally-test`, because a dry run does not run the tally's stand-in steps;
 the real run passes. The flow was shown to repeat at its fixed thread counts on this machine only. Partition control
 mutants 94 and 104 (the link's reset-pending logic) are caught only by the partition's unit bench, which sign-off
 counts but a release does not; a longer alarm stop after the core reset did not show them at the top's ports.
