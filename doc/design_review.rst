@@ -67,10 +67,10 @@ Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make s
        that beat is lost. After ``hresetn`` alone an event receiver whose last-seen flop resets to 0 raises a
        false interrupt. After ``rst_n`` alone a threshold sent once is lost while AHB reads back the new value.
      - moderate
-     - Port ready and valid flops cleared one edge before the logic behind them. Crossings carry held levels, a
-       receiver in reset holds its acknowledge low so that a request waits for its release, and config is sent
-       in a loop.
-     - ``reset_core``, ``reset_ahb``, ``reset_ahb_events`` (pass)
+     - Port ready and valid flops cleared one edge before the logic behind them. Crossings carry held levels.
+       The status receiver holds its acknowledge low in reset, so a snapshot waits for its release. Config is
+       sent in a loop that a core reset does not stop, so the core takes the current registers after it.
+     - ``reset_core``, ``reset_ahb``, ``reset_ahb_events``, ``alarm_reset`` (pass)
    * - 8
      - At 290 x 223 um the cluster leaves a west part 106 um wide. Three stacked ring macros need 252 um of
        height, and three columns of them leave 6 um for the pin channels and the west logic.
@@ -124,10 +124,12 @@ Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make s
      - A reset of the sending side alone of a clock crossing changes the request level, and the receiver sees an
        event that never happened.
      - moderate
-     - Four-phase request and acknowledge. A receiver takes one word for each request; its acknowledge follows
-       the synchronized request one edge later and is held low in its reset. A sender's reset lowers the
-       request, which takes nothing, and senders wait for the acknowledge to fall.
-     - ``reset_core``, ``reset_ahb`` with no false interrupt, ``reset_ahb_events``, ``status_events`` (pass),
+     - Four-phase request and acknowledge. A receiver takes one word for each request, and its acknowledge
+       follows the synchronized request one edge later. The status receiver's acknowledge is held low in its
+       reset and the config receiver's is not. A sender's reset lowers the request, which takes nothing, and
+       senders wait for the acknowledge to fall.
+     - ``reset_core``, ``reset_ahb`` with no false interrupt, ``reset_ahb_events``, ``status_events``,
+       ``alarm_reset`` (pass),
        signoff's crossings on the routed top (11 schemes, pass), ``crossing_word_settled`` in ``make
        exceptions`` (pass)
    * - 15
@@ -136,10 +138,20 @@ Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make s
        snapshot also flagged the events of its load cycle, which its counts took in only at the next pass, and
        could carry the alarm level one rise ahead of its count.
      - moderate
-     - A receiver's acknowledge is held low in its reset, so a request waits and its word is taken after release.
-       A snapshot carries the flags of the events that its counts include, and the alarm level that goes with its
-       count.
+     - The status receiver's acknowledge is held low in its reset, so a snapshot waits and is taken after the
+       release. A snapshot carries the flags of the events that its counts include, and the alarm level that
+       goes with its count.
      - ``reset_ahb_events``, ``status_events`` (pass; both fail on the crossing as it was before commit e353325)
+   * - 16
+     - With the config receiver's acknowledge also held low in reset, the ``hclk`` sender stopped at the word
+       that it had loaded as a core reset began, and never loaded a CTRL or THRESHOLD write made during the
+       reset. After the release the core took that old word for one handshake, so a THRESHOLD that had been
+       below the droop code raised a false alarm rise and interrupt and stopped the arrays.
+     - moderate
+     - The config receiver acknowledges in reset as well, so the loop goes on through a core reset and the word
+       in flight at the release is at most one handshake old. The status receiver keeps its repair.
+     - ``alarm_reset`` with THRESHOLD written during core resets on both sides of the droop code (pass; fails on
+       the RTL of release 1.2)
 
 Checked and found sound
 -----------------------

@@ -286,7 +286,9 @@ What each reset clears when it is asserted alone:
      - not reset
      - not reset
    * - core copies of CTRL and THRESHOLD
-     - register reset values, then the register contents within a few ``clk`` cycles
+     - register reset values, then the register contents within 20 ``hclk`` cycles of the release. The first
+       word after the release may be the one in flight, loaded up to one handshake before it, so a write in
+       that time shows its previous value first, as any write may take 20 ``hclk`` cycles to reach the core.
      - kept, then the register reset values once the registers are released
    * - status snapshot (alarm count, frame count, error count, event flags)
      - cleared; ALARM and FRAMES read 0 once the next snapshot arrives
@@ -366,12 +368,15 @@ Clock-domain crossings
 
 Crossings between ``clk`` and ``hclk`` carry held levels with a four-phase request and acknowledge. A sender
 loads its word as it raises the request, and waits for the acknowledge to fall before it raises a new one. A
-receiver takes the word once for each request, in the first cycle out of reset in which it sees the synchronized
-request high and not yet acknowledged. Its acknowledge is a flop that follows the synchronized request one edge
-later and is held low while the receiver is in reset. A request that is high during a reset of the receiver
-therefore waits, and its word is taken in the receiver's first cycle after release; a request that the receiver
-took just before its reset may be taken once more after it. A reset of the sender alone lowers the request, which
-takes nothing. Neither reset alone loses a word or creates an event that did not happen.
+receiver's acknowledge is a flop that follows the synchronized request one edge later. The receiver takes the word
+in each cycle out of reset in which it sees the synchronized request high and not yet acknowledged: at the
+request's rise, or in its first cycle after a reset for a request that is high and not acknowledged then. The two
+receivers differ only in their reset. The status receiver holds its acknowledge low while it is in reset, so a
+snapshot sent in that time waits and is taken after the release; a snapshot that it took just before its reset
+may be taken once more after it. The config receiver's acknowledge follows the request in reset too, so the
+``hclk`` sender goes on loading the current registers through a core reset, and the word in flight at the release
+is at most one handshake old. A reset of the sender alone lowers the request, which takes nothing. Neither reset
+alone loses a word or creates an event that did not happen.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +387,8 @@ takes nothing. Neither reset alone loses a word or creates an event that did not
      - method
    * - config (CTRL, THRESHOLD)
      - ``hclk`` to ``clk``
-     - Sent in a continuous loop with the data held while the request is high. The core has both values again a
-       few cycles after a core reset.
+     - Sent in a continuous loop with the data held while the request is high, and acknowledged during a core
+       reset too. The core has both register values within 20 ``hclk`` cycles of a core reset's release.
    * - status snapshot
      - ``clk`` to ``hclk``
      - Alarm level, alarm count, frame count, error count, and the flags (input error, alarm rise, frame start) of

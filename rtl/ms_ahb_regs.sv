@@ -134,7 +134,8 @@ module ms_ahb_regs (
 
   // STATUS RECEIVER
   ms_cross_receive #(
-    .WIDTH (52)
+    .WIDTH        (52),
+    .ACK_IN_RESET (1'b0)
   ) u_status (
     .clk        (hclk),
     .rst_n      (reg_rst_n),

@@ -22,8 +22,9 @@ module ms_core_status (
   logic [7:0] config_word;
 
   ms_cross_receive #(
-    .WIDTH      (8),
-    .RESET_WORD ({6'h20, 2'b11})
+    .WIDTH        (8),
+    .RESET_WORD   ({6'h20, 2'b11}),
+    .ACK_IN_RESET (1'b1)
   ) u_config (
     .clk        (clk),
     .rst_n      (rst_core_n),

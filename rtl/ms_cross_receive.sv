@@ -1,7 +1,12 @@
 // Receiving side of a four-phase crossing: the word is taken once for each request.
 module ms_cross_receive #(
   parameter int WIDTH = 8,
-  parameter logic [WIDTH-1:0] RESET_WORD = '0
+  parameter logic [WIDTH-1:0] RESET_WORD = '0,
+  // 0: the acknowledge is held low while this side is in reset, so no word sent in that time is lost; for words
+  //    that carry events. 1: the acknowledge follows the request in reset too, so the sender keeps loading its
+  //    current word and the word in flight at the release is at most one handshake old; for held values that the
+  //    sender sends in a loop.
+  parameter bit ACK_IN_RESET = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,10 +26,11 @@ module ms_cross_receive #(
     .q   (req)
   );
 
-  // The acknowledge is a flop, low in reset. A request that is high in reset or at its release is therefore not
-  // acknowledged until this side has taken its word, in its first cycle after release, and the sender holds it.
+  // The acknowledge is a flop that follows the synchronized request one edge later. The word is taken in each
+  // cycle out of reset in which the request is high and not yet acknowledged: at the request's rise, or in the
+  // first cycle after the release for a request that is high and not acknowledged then.
   always_ff @(posedge clk) begin
-    ack <= rst_n & req;
+    ack <= (rst_n | ACK_IN_RESET) & req;
   end
 
   assign capture = rst_n & req & ~ack;

@@ -80,7 +80,7 @@ reason = "status handshake: the clk request and the hclk acknowledge are held le
 scheme = "qualified"
 from = ["u_ahb.u_config.word"]
 to = ["u_core_status.u_config.word"]
-reason = "CTRL and THRESHOLD, held by the hclk sender while its request is high and loaded on clk at the rise of the synchronized request"
+reason = "CTRL and THRESHOLD, held by the hclk sender while its request is high; the clk receiver loads them while the synchronized request is high and not yet acknowledged, at its rise or in the first cycle after a core reset"
 
 # The alarm needs no entry of its own. The sensor launches it on clk, and it reaches hclk only as bit 0 of the
 # status snapshot.
@@ -88,7 +88,7 @@ reason = "CTRL and THRESHOLD, held by the hclk sender while its request is high 
 scheme = "qualified"
 from = ["u_core_status.u_status.word"]
 to = ["u_ahb.u_status.word"]
-reason = "status snapshot of alarm level, counts and event flags, held by the clk sender while its request is high and loaded on hclk at the rise of the synchronized request"
+reason = "status snapshot of alarm level, counts and event flags, held by the clk sender while its request is high; the hclk receiver loads it while the synchronized request is high and not yet acknowledged, at its rise or in the first cycle after the registers' reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -104,6 +104,7 @@ module motion_stats_tb;
   );
 
   // RUN SETTINGS
+  localparam real HCLK_NS = 2.5;                // the hclk generator's period below
   string test_name = "workload";
   string case_dir = "tests/cases";
   real period_ns = 0.8889;
@@ -1023,6 +1024,82 @@ module motion_stats_tb;
       wait_records(kind, expected_length[1][kind]);
     wait_clk(2000);
     reg_expect(REG_FRAMES, 32'h2, 32'h0000_FFFF);
+    threshold_in_core_reset();
+  endtask
+
+  // THRESHOLD written during a core reset, with the engine quiet and the sensor's droop code at DROOP_QUIET. The
+  // value before the reset and the one written during it fall on either side of the droop code (an alarm while
+  // THRESHOLD is below it), each pairing twice. After the release the sensor sees the reset value and then the
+  // register's, and nothing else, the register's within 20 hclk cycles of the release. ALARM then holds one rise and
+  // the alarm level if the new value is below the droop code, and 0 otherwise, and IRQ_STATUS and irq follow.
+  localparam int THRESHOLD_RESET_TRIES = 8;
+  localparam logic [5:0] THRESHOLD_RESET_VALUE = 6'h20;
+
+  task automatic threshold_in_core_reset();
+    real latency_max = 0.0;
+    for (int t = 0; t < THRESHOLD_RESET_TRIES; t++) begin
+      logic [5:0] prior = t % 2 == 0 ? 6'(random_below(int'(DROOP_QUIET))) : 6'(int'(DROOP_QUIET) + random_below(48));
+      logic [5:0] written = (t / 2) % 2 == 0 ? 6'(random_below(int'(DROOP_QUIET))) : 6'(int'(DROOP_QUIET) + random_below(48));
+      bit rise = written < DROOP_QUIET;
+      realtime release_time;
+      realtime reached_time = 0;
+      bit wrong = 0;
+      bit irq_seen = 0;
+
+      // An alarm before the reset if THRESHOLD is below the droop code, its interrupt cleared
+      reg_write(REG_IRQ_ENABLE, IRQ_ALARM);
+      reg_write(REG_THRESHOLD, 32'(prior));
+      repeat (60) @(posedge hclk);
+      reg_expect(REG_ALARM, 32'(prior < DROOP_QUIET), 32'h1);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_expect(REG_IRQ_STATUS, 32'h0);
+
+      // Core reset asserted at an assorted phase of clk, THRESHOLD written 20 to 40 clk cycles into it, and the
+      // release 25 to 60 hclk cycles after the write
+      @(posedge clk);
+      #(1ps * (1 + random_below(888)));
+      rst_n = 1'b0;
+      wait_clk(20 + random_below(21));
+      reg_write(REG_THRESHOLD, 32'(written));
+      repeat (25 + random_below(36)) @(posedge hclk);
+      #(1ps * (1 + random_below(2498)));
+      rst_n = 1'b1;
+      release_time = $realtime;
+
+      // Every value at the sensor for 100 hclk cycles after the release
+      while ($realtime - release_time < 100 * HCLK_NS) begin
+        @(negedge clk);
+        if (irq === 1'b1)
+          irq_seen = 1;
+        if (ms_sensor_env::threshold_seen === written) begin
+          if (reached_time == 0)
+            reached_time = $realtime;
+        end else if (ms_sensor_env::threshold_seen !== THRESHOLD_RESET_VALUE || reached_time != 0) begin
+          if (!wrong)
+            fail($sformatf("try %0d: sensor threshold %02h %0.1f ns after a core reset, THRESHOLD %02h before it and %02h written during it",
+                           t, ms_sensor_env::threshold_seen, $realtime - release_time, prior, written));
+          wrong = 1;
+        end
+      end
+      if (reached_time == 0)
+        fail($sformatf("try %0d: the sensor never saw THRESHOLD %02h, written during a core reset", t, written));
+      else if ((reached_time - release_time) / HCLK_NS > latency_max)
+        latency_max = (reached_time - release_time) / HCLK_NS;
+      if (latency_max > 20.0)
+        fail($sformatf("try %0d: THRESHOLD reached the sensor %0.1f hclk cycles after the core reset's release", t,
+                       latency_max));
+
+      reg_expect(REG_ALARM, rise ? 32'h0001_0001 : 32'h0);
+      reg_expect(REG_IRQ_STATUS, rise ? IRQ_ALARM : 32'h0);
+      if (irq !== rise || (!rise && irq_seen)) begin
+        string since = irq_seen ? "high at times" : "never high";
+        fail($sformatf("try %0d: irq %b, %s since the release, after a core reset with THRESHOLD %02h before it and %02h written during it",
+                       t, irq, since, prior, written));
+      end
+      reg_write(REG_IRQ_STATUS, 32'h7);
+    end
+    $display("THRESHOLD written in core resets: %0d tries, the sensor had it within %0.1f hclk cycles of the release",
+             THRESHOLD_RESET_TRIES, latency_max);
   endtask
 
   task automatic run_malformed();
@@ -1160,7 +1237,6 @@ module motion_stats_tb;
   // registers' release, so IRQ_STATUS shows the event within 20 hclk cycles of it, and irq rises once the bit is
   // enabled again.
   localparam int RESET_EVENT_TRIES = 9;
-  localparam real HCLK_NS = 2.5;
   localparam int RESET_EVENT_READS = 24;
 
   task automatic run_reset_ahb_events();
