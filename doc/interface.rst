@@ -422,6 +422,9 @@ cycles. All responses are OKAY. Addresses not listed read 0 and ignore writes, a
 
 * A CTRL or THRESHOLD write reaches the core within 20 ``hclk`` cycles. ``threshold`` at the sensor then equals
   the register.
+* During a core reset alone ``threshold`` is the reset value 0x20, and within 20 ``hclk`` cycles of the release it
+  equals the register again, with no other value in between unless THRESHOLD was written in the last 20 ``hclk``
+  cycles before the release.
 * ALARM, FRAMES and the IRQ_STATUS event bits show an event within 20 ``hclk`` cycles of the ``clk`` edge at
   which the west port accepts the beat that causes it, or at which the alarm changes at the sensor. After a core
   reset alone ALARM and FRAMES read 0 again within 20 ``hclk`` cycles of its release, and after an AHB reset alone

@@ -82,14 +82,20 @@ eco-motion_stats:
 # Setup repair by Vt swaps on the routed database, which moves no wire (flow/motion_stats/eco_vt.tcl). It reads
 # 5_3_fillcell.odb each time, so a second run repeats the first. With nothing under the margin it swaps nothing.
 # The stage reads setup as sign-off does, except at the pixel inputs, which it reads up to 0.3 ps better because
-# one reference register serves both corners there. The margin covers that difference.
+# one reference register serves both corners there. The margin covers that difference. The stage then brings the
+# top's share of each partition output under its budget less ECO_VT_BUDGET_MARGIN, with the partition's port-register
+# insertion that check-targets writes; the budget margin covers the stage's own extraction against the final one.
 ECO_VT_SETUP_MARGIN := 2
+ECO_VT_BUDGET_MARGIN := 5
 
 .PHONY: eco-vt-motion_stats
 eco-vt-motion_stats:
+	@$(call targets_run,sad_partition,$(call placed_odb,sad_partition),$(TARGETS_DIR)/sad_partition_eco_vt.log); \
+	[ $$status -eq 0 ]
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/motion_stats/eco_vt.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_vt_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/motion_stats/eco_vt.tcl ECO_STEP=swap RUN_LOG_NAME_STEM=5_4_eco_vt \
-	  ECO_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN)
+	  ECO_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_BUDGET_MARGIN=$(ECO_VT_BUDGET_MARGIN) \
+	  ECO_PARTITION_FIGURES=$(CURDIR)/$(TARGETS_DIR)/sad_partition_port_insertion.txt
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 

@@ -95,3 +95,94 @@ proc eco_vt_swap {margin rounds} {
     if {[eco_vt_worst max slow] < 0} { error "eco_vt: setup is still missed at the slow corner" }
     if {[eco_vt_worst min fast] < $hold_floor} { error "eco_vt: hold at the fast corner got worse" }
 }
+
+# PARTITION OUTPUT BUDGETS
+# A copy's output must reach the top's registers within the top's share of the partition's budget, which flat timing
+# does not hold: a path can meet the period while the top takes more than its share. The share is counted as
+# check-targets counts it, from the copy's registers (its clk pin plus the partition's own insertion) to the
+# required time at the pin, one period later.
+proc eco_vt_budget_misses {insertion budgets margin} {
+    set period [get_property [get_clocks clk] period]
+    set misses {}
+    foreach inst [get_cells -filter "ref_name == sad_partition"] {
+        set name [get_full_name $inst]
+        set inside [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
+        foreach pin [get_pins $name/* -filter "direction == output"] {
+            set group [regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}]
+            if {![dict exists $budgets $group]} continue
+            set path [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1 \
+                -endpoint_path_count 1]
+            if {![llength $path]} continue
+            set arrival ""
+            foreach point [get_property $path points] {
+                if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+                    set arrival [get_property $point arrival]
+                    break
+                }
+            }
+            if {$arrival eq ""} continue
+            set share [expr {$inside + $period - ($arrival + [get_property $path slack])}]
+            if {$share > [dict get $budgets $group] - $margin} {
+                lappend misses [list [get_full_name $pin] $share [dict get $budgets $group] $path]
+            }
+        }
+    }
+    return $misses
+}
+
+# Each round makes every swappable cell behind an output over its share, less the margin, one flavour faster, and
+# undoes a swap that takes the worst hold at the fast corner below its level before the ECO, or below 0.
+proc eco_vt_budget {insertion budgets margin rounds} {
+    set hold_floor [expr {min(0.0, [eco_vt_worst min fast])}]
+    set swapped {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set misses [eco_vt_budget_misses $insertion $budgets $margin]
+        if {![llength $misses]} break
+        set round_cells {}
+        foreach miss $misses {
+            lassign $miss pin share budget path
+            puts [format "eco_vt budget: round %d, %s takes %.1f ps of %g" $round $pin $share $budget]
+            foreach inst [eco_vt_path_cells $path] {
+                if {[dict exists $round_cells [$inst getName]] || ![eco_vt_swappable $inst]} continue
+                set faster [eco_vt_faster [$inst getMaster]]
+                if {$faster eq "NULL"} continue
+                dict set round_cells [$inst getName] [list $inst [$inst getMaster] $faster]
+            }
+        }
+        if {![dict size $round_cells]} {
+            puts "eco_vt budget: round $round, no cell left to swap"
+            break
+        }
+        dict for {name entry} $round_cells {
+            lassign $entry inst before after
+            $inst swapMaster $after
+        }
+        if {[eco_vt_worst min fast] < $hold_floor} {
+            foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+                foreach inst [eco_vt_path_cells $path] {
+                    if {![dict exists $round_cells [$inst getName]]} continue
+                    lassign [dict get $round_cells [$inst getName]] cell before after
+                    if {[$inst getMaster] ne $before} { $inst swapMaster $before }
+                }
+            }
+        }
+        dict for {name entry} $round_cells {
+            lassign $entry inst before after
+            if {[$inst getMaster] ne $after} continue
+            set first [expr {[dict exists $swapped $name] ? [lindex [dict get $swapped $name] 0] : [$before getName]}]
+            dict set swapped $name [list $first [$after getName]]
+        }
+    }
+    set list [open $::env(REPORTS_DIR)/5_4_eco_vt_swaps.txt a]
+    dict for {name entry} $swapped { puts $list "$name [lindex $entry 0] [lindex $entry 1] budget" }
+    close $list
+    puts "eco_vt budget: [dict size $swapped] cells swapped for the partition's output budgets"
+    foreach miss [eco_vt_budget_misses $insertion $budgets 0] {
+        puts [format "eco_vt budget: %s still takes %.1f ps of %g" {*}[lrange $miss 0 2]]
+    }
+    # A share still over its budget is left for check-targets to judge, which fails on it; the stage goes on so that
+    # sign-off and the other checks still run on the result.
+    if {[eco_vt_worst max slow] < 0} { error "eco_vt: setup is missed at the slow corner after the budget swaps" }
+    if {[eco_vt_worst min fast] < $hold_floor} { error "eco_vt: hold at the fast corner got worse" }
+}
