@@ -32,6 +32,16 @@ proc eco_vt_path_cells {path} {
     return $cells
 }
 
+# Instances on the hold paths at the fast corner under the floor
+proc eco_vt_hold_cells {floor} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $floor -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        lappend cells {*}[eco_vt_path_cells $path]
+    }
+    return $cells
+}
+
 proc eco_vt_worst {delay corner} {
     set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
     return [get_property $path slack]
@@ -67,14 +77,12 @@ proc eco_vt_swap {margin rounds} {
         set hold [eco_vt_worst min fast]
         set undone 0
         if {$hold < $hold_floor} {
-            # Undo the round's swaps on the cells of the failing hold paths.
-            foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor \
-                    -group_path_count 1000 -endpoint_path_count 1] {
-                foreach inst [eco_vt_path_cells $path] {
-                    if {![dict exists $round_cells [$inst getName]]} continue
-                    lassign [dict get $round_cells [$inst getName]] cell before after
-                    if {[$inst getMaster] ne $before} { $inst swapMaster $before; incr undone }
-                }
+            # Undo the round's swaps on the cells of the failing hold paths. The cells are listed before any swap,
+            # since a swap ends the paths' objects.
+            foreach inst [eco_vt_hold_cells $hold_floor] {
+                if {![dict exists $round_cells [$inst getName]]} continue
+                lassign [dict get $round_cells [$inst getName]] cell before after
+                if {[$inst getMaster] ne $before} { $inst swapMaster $before; incr undone }
             }
             set hold [eco_vt_worst min fast]
         }
@@ -122,8 +130,9 @@ proc eco_vt_budget_misses {insertion budgets margin} {
             }
             if {$arrival eq ""} continue
             set share [expr {$inside + $period - ($arrival + [get_property $path slack])}]
+            # A path object dies at the next find_timing_paths, so its cells are taken now.
             if {$share > [dict get $budgets $group] - $margin} {
-                lappend misses [list [get_full_name $pin] $share [dict get $budgets $group] $path]
+                lappend misses [list [get_full_name $pin] $share [dict get $budgets $group] [eco_vt_path_cells $path]]
             }
         }
     }
@@ -140,9 +149,9 @@ proc eco_vt_budget {insertion budgets margin rounds} {
         if {![llength $misses]} break
         set round_cells {}
         foreach miss $misses {
-            lassign $miss pin share budget path
+            lassign $miss pin share budget cells
             puts [format "eco_vt budget: round %d, %s takes %.1f ps of %g" $round $pin $share $budget]
-            foreach inst [eco_vt_path_cells $path] {
+            foreach inst $cells {
                 if {[dict exists $round_cells [$inst getName]] || ![eco_vt_swappable $inst]} continue
                 set faster [eco_vt_faster [$inst getMaster]]
                 if {$faster eq "NULL"} continue
@@ -158,13 +167,10 @@ proc eco_vt_budget {insertion budgets margin rounds} {
             $inst swapMaster $after
         }
         if {[eco_vt_worst min fast] < $hold_floor} {
-            foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor \
-                    -group_path_count 1000 -endpoint_path_count 1] {
-                foreach inst [eco_vt_path_cells $path] {
-                    if {![dict exists $round_cells [$inst getName]]} continue
-                    lassign [dict get $round_cells [$inst getName]] cell before after
-                    if {[$inst getMaster] ne $before} { $inst swapMaster $before }
-                }
+            foreach inst [eco_vt_hold_cells $hold_floor] {
+                if {![dict exists $round_cells [$inst getName]]} continue
+                lassign [dict get $round_cells [$inst getName]] cell before after
+                if {[$inst getMaster] ne $before} { $inst swapMaster $before }
             }
         }
         dict for {name entry} $round_cells {
