@@ -7,8 +7,8 @@ crossings, the clock stop and the IR run. Every fault they could show is listed 
 part of the specification.
 
 Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make sim`` and by ``signoff run
---only bench``, the own tests by their make targets), and that of rows 7, 14 and 15 ran clean again at commit
-91efd1e, in make signoff run 8. Coverage marked "planned" does not exist yet. Bench runs are
+--only bench``, the own tests by their make targets), and that of rows 7, 14, 15 and 16 ran clean again at commit
+ffcd891, in the sign-off runs of make signoff run 10. Coverage marked "planned" does not exist yet. Bench runs are
 ``+test=NAME`` runs of ``tb/motion_stats_tb.sv``.
 
 .. list-table::

@@ -27,6 +27,27 @@ Releases are listed in `doc/releases.rst` (version, commit, make signoff run, wh
 tags, so the table names each release's commit: release 1.0 is commit 27d4a33, release 1.1 is commit a53ab6c,
 release 1.1.1 is commit ae2a1dd, and release 1.2 is commit f4bfa18.
 
+**Since release 1.2 (not yet released).** This commit holds a repair of the config crossing: after a core reset
+the core took CTRL and THRESHOLD from before the reset for one handshake, and a THRESHOLD written during the reset
+could raise a false alarm rise. The config receiver now acknowledges in reset, and bench run `alarm_reset` ends
+with eight core resets that write THRESHOLD during the reset (`runs/config_crossing_1.rst`; the specification,
+the interface notes and design review rows 7, 14 and 16 describe the repaired design). The top was laid out again
+on it. Two `make signoff SIGNOFF_FLAGS=--release` runs from clean checkouts made no release:
+
+- make signoff run 9 (commit 2027b4e, `runs/signoff_all_7.rst`): both levels SIGNOFF PASS with the release bars
+  (partition sign-off run 17, top sign-off run 18: setup +12.3 ps at SS, hold +0.3 ps at FF), and 16 of 17 steps
+  passed. `make check-targets` failed: the top takes 689 ps after `u_sad2/bcast_ready`, against the partition's
+  budget of 660 ps (628 ps in release 1.2). Flat timing passed those paths with +49.9 ps of setup.
+- make signoff run 10 (commit ffcd891, `runs/signoff_all_8.rst`, summary log `runs/signoff_all_8.log`): the Vt
+  ECO's new pass for the partition outputs' budgets stopped with a crash, so the later steps ran on top route run
+  22 without the ECO. Both levels still ended in SIGNOFF PASS (top sign-off run 19: setup +0.8 ps, hold +0.3 ps),
+  and 15 of 17 steps passed; the ECO and `make check-targets` failed.
+
+The crash is repaired in this commit. On a copy of run 10's build, the repaired stage swapped 6 more buffers on
+the `bcast_ready` fan-out, and `make check-targets` then passed every target, with 622 ps after `bcast_ready`
+(trial, not signed off). The budget miss stays on the pending list (`signoff/pending`) until a release run on this
+commit passes. Every figure below is still release 1.2's.
+
 **Release 1.2: both levels are signed off with the release bars from one `make signoff` run on a clean
 checkout.** `make signoff SIGNOFF_FLAGS=--release` ran whole from a fresh clone of commit 91efd1e, with `build/`
 an empty link and an empty `HOME` (make signoff run 8, 2 h 29 min, `runs/signoff_all_6.rst`, summary log
@@ -130,9 +151,11 @@ the real run passes. The flow was shown to repeat at its fixed thread counts on 
 mutants 94 and 104 (the link's reset-pending logic) are caught only by the partition's unit bench, which sign-off
 counts but a release does not; a longer alarm stop after the core reset did not show them at the top's ports.
 The bench cannot see a snapshot load, so `status_events` does not count how many of its 96 events fell in a load
-cycle; that some did is shown only by its failures on release 1.1.1's RTL. The config crossing's `clk` receiver
-changed with the status receiver and is tested only by the earlier runs (`reset_core`, `reset_ahb`,
-`ahb_traffic`).
+cycle; that some did is shown only by its failures on release 1.1.1's RTL. On the repaired config crossing, the top laid out
+again has +0.3 ps of hold at FF (top sign-off runs 18 and 19), a worst slew of 307.4 of 320 ps (run 18) and +2.7
+ps of flat hold out of the copies (make signoff run 9). No bench run writes CTRL or THRESHOLD in the last handshake
+before a core reset's release, which reaches the core one handshake later, and `alarm_reset` checks THRESHOLD at
+the sensor but not CTRL, which `reset_core` reads back after a core reset.
 
 ## Layout of the repository
 
@@ -171,7 +194,7 @@ is built; it may be a link to a cache folder.
 | `make abstract-sad_partition` | the partition to GDS (six threads), then its LEF and its Liberty, one corner a session |
 | `make gds-motion_stats` | the top to GDS (eight threads), on the partition's views |
 | `make eco-sad_partition`, `make eco-motion_stats` | the routed ECO of a level (extraction, repair of slew, setup and hold, routing of the changed nets with every other net held), then fill, final report and GDS; `ECO_REROUTE` names a sign-off routing report whose nets the partition's ECO routes again |
-| `make eco-vt-motion_stats` | the top's Vt ECO on the routed database: every path under 2 ps at SS one Vt flavour faster, no wire moved, then fill, final report and GDS; a step of `make signoff` |
+| `make eco-vt-motion_stats` | the top's Vt ECO on the routed database: every path under 2 ps at SS one Vt flavour faster, then the cells behind each partition output where the top takes more than the partition's budget less 5 ps, no wire moved, then fill, final report and GDS; a step of `make signoff` |
 | `make picture-motion_stats`, `make picture-sad_partition` | the layout pictures in `runs/` |
 | `make bump-sources` | rewrite `signoff/motion_stats.power.toml` from the top floorplan's bump map |
 | `make flat-gds` | the flat GDS, with the partition's layout in each copy and the sensor and SRAMs as black boxes |
