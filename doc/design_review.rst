@@ -8,7 +8,7 @@ part of the specification.
 
 Coverage marked "passes" ran clean at commit ed72976 (the bench runs by ``make sim`` and by ``signoff run
 --only bench``, the own tests by their make targets), and that of rows 7, 14, 15 and 16 ran clean again at commit
-ffcd891, in the sign-off runs of make signoff run 10. Coverage marked "planned" does not exist yet. Bench runs are
+f89a814, in the sign-off runs of make signoff run 12 (release 1.2.1). Coverage marked "planned" does not exist yet. Bench runs are
 ``+test=NAME`` runs of ``tb/motion_stats_tb.sv``.
 
 .. list-table::

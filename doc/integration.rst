@@ -5,16 +5,31 @@ Integration notes
 ``sad_partition``, the droop and temperature sensor and 8 SRAMs of its own. The SoC places it twice, once per ISP
 pipe. Each placement is complete, with its own sensor and its own VDDS bump pair.
 
-These notes describe release 1.2, built and signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of commit 91efd1e (make signoff run 8, 17 of 17 steps passed, ``runs/signoff_all_6.rst``). It built
-partition route run 11, the same routed database as in every earlier release, and top route run 19, which the Vt
-ECO left unchanged. Partition sign-off run 16 and top sign-off run 14 end in SIGNOFF PASS with the release bars.
-Flat timing of both levels together, the summed IR drop, the targets that sign-off does not measure and the
-hand-off package come from the same run, which read the databases and parasitics of those two sign-off runs. Every
-figure names the run it comes from. The package that integration takes is that run's ``make handoff`` (manifests
-in the project's run records, release 1.2, run names 11, 19, 16 and 14).
+These notes describe release 1.2.1, built and signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit f89a814 (make signoff run 12, 17 of 17 steps passed, ``runs/signoff_all_9.rst``). It
+built partition route run 15, the same routed database as in every earlier release, and top route run 23, whose Vt
+ECO swapped 7 cells for setup and 6 for the partition's output budgets. Partition sign-off run 20 and top sign-off
+run 20 end in SIGNOFF PASS with the release bars. Flat timing of both levels together, the summed IR drop, the
+targets that sign-off does not measure and the hand-off package come from the same run, which read the databases
+and parasitics of those two sign-off runs. Every figure names the run it comes from. The package that integration
+takes is that run's ``make handoff`` (manifests in the project's run records, release 1.2.1, run names 15, 23, 20
+and 20).
 
-Against release 1.1.1, integration sees these changes:
+Against release 1.2, integration sees these changes:
+
+* The config crossing was repaired. After a core reset the core takes the current CTRL and THRESHOLD, and a
+  THRESHOLD written during a core reset reaches the sensor after the release (specification, section
+  Clock-domain crossings, and its resets tables).
+* The top was laid out again on the repaired RTL. Its pins, outline, bump map and budgets are unchanged, and its
+  LEF and bump map are the same files as in release 1.2. Every limit is met. Setup at SS has more room than in
+  release 1.2 (+12.3 ps, was +2.9 ps). Hold at FF has less, +0.3 ps at ``scan_in[9]`` (the top's worst hold was
+  +2.1 ps and ``scan_in`` had +16.1 ps) and +2.4 ps at the pixel port (was +5.5 ps). Section Open items lists the
+  thin margins.
+* The top's Vt ECO has a second pass, which keeps the top's share after each partition output under the
+  partition's budget less 5 ps. In this release it swapped 6 buffers on the ``bcast_ready`` fan-out in
+  ``u_broadcast``, and the top takes 622 ps after ``bcast_ready`` (budget 660 ps, 628 ps in release 1.2).
+
+Against release 1.1.1, release 1.2 brought these changes:
 
 * The status crossing was repaired. Events during an AHB reset alone now set their IRQ_STATUS bits after the
   release, and a status snapshot's flags go with its counts (specification, section Clock-domain crossings).
@@ -42,32 +57,32 @@ Outline and placement
      - run
    * - die
      - 362.664 x 278.91 um, core 1.08 to 361.584 um by 1.08 to 277.83 um, fixed at RTL freeze (commit 9bd71c6)
-     - top route run 19
+     - top route run 23
    * - partition
      - 100.449 um square, core 1.026 to 99.414 um by 1.08 to 99.36 um
-     - partition route run 11
+     - partition route run 15
    * - partition copies
      - ``u_sad0`` R0 at (148.32, 33.072), ``u_sad1`` MY at (260.679, 33.072), ``u_sad2`` MX at (148.32,
        145.431), ``u_sad3`` R180 at (260.679, 145.431); channels 11.91 um
-     - top route run 19, ``make check-targets``
+     - top route run 23, ``make check-targets``
    * - sensor
      - 10 x 8 um at (249.685, 135.456), pins facing west, 4 um halo, M1 to M5 blocked over it; 2.14 to 2.21 um
        from the four copies
-     - top route run 19, ``make check-targets``
+     - top route run 23, ``make check-targets``
    * - layers
      - signals M1 to M7, supply mesh M8 and M9; the partitions use M1 to M6
-     - top route run 19
+     - top route run 23
    * - cells and Vt
-     - 34,891 placed cells at the top, of which 17.5% SLVT; 32,594 in each partition, of which 0.6% SLVT (limit
+     - 34,775 placed cells at the top, of which 17.7% SLVT; 32,594 in each partition, of which 0.6% SLVT (limit
        28% at each level)
-     - top sign-off run 14, partition sign-off run 16, ``make check-targets``
+     - top sign-off run 20, partition sign-off run 20, ``make check-targets``
    * - LEF
      - pins on M4 (west and east) and M5 (north and south); obstructions on M1 to M9, so nothing may be routed
        over the block
      - ``make handoff``
 
 Coordinates are the lower left corner of each instance, in um from the block's origin. The ``make
-check-targets`` figures are those of make signoff run 8. The macros, the sensor and every pin are where release
+check-targets`` figures are those of make signoff run 12. The macros, the sensor and every pin are where release
 1.0 had them.
 
 Pins
@@ -118,7 +133,7 @@ layer and span (``timing/motion_stats_budgets.rpt``). The spans, in um along the
      - 65.1 to 185.1, 197.1 to 317.1
      - M5
 
-All figures are from top route run 19. The interface document, section Top ports, gives what each port does.
+All figures are from top route run 23. The interface document, section Top ports, gives what each port does.
 
 Clocks
 ------
@@ -140,36 +155,36 @@ Insertion delay as built, from the pin to the mean of the registers' early and l
      - FF
      - run
    * - ``clk`` at the top's 3,987 registers
-     - 499.2 ps
-     - 383.5 ps
-     - 318.3 ps
-     - top sign-off run 14 (TT), ``make handoff`` (SS, FF)
+     - 500.9 ps
+     - 385.1 ps
+     - 319.7 ps
+     - top sign-off run 20 (TT), ``make handoff`` (SS, FF)
    * - ``clk`` at the four partition clock pins (early to late arrival)
-     - 165.4 to 188.9 ps
+     - 161.2 to 184.9 ps
      -
-     - 117.4 to 133.9 ps
+     - 114.0 to 130.7 ps
      - ``make handoff``
    * - ``clk`` inside a partition, pin to its 3,489 registers
      - 318.3 ps
      - 238.7 ps
      - 195.5 ps
-     - partition sign-off run 16 (TT), ``make handoff`` (SS, FF)
+     - partition sign-off run 20 (TT), ``make handoff`` (SS, FF)
    * - ``hclk`` at the top's 105 registers
-     - 90.1 ps
-     - 68.4 ps
-     - 56.8 ps
-     - top sign-off run 14 (TT), ``make handoff`` (SS, FF)
+     - 90.5 ps
+     - 68.1 ps
+     - 56.2 ps
+     - top sign-off run 20 (TT), ``make handoff`` (SS, FF)
 
-``make handoff`` here is the hand-off of make signoff run 8, whose timing reports read the databases and
-parasitics of top sign-off run 14 and partition sign-off run 16.
+``make handoff`` here is the hand-off of make signoff run 12, whose timing reports read the databases and
+parasitics of top sign-off run 20 and partition sign-off run 20.
 
 The partition figures count from its clock pin with the driving cell that its own SDC puts on ``clk``. Timed from
-the top's tree, flat timing puts the copies' port registers 28.3 to 29.8 ps before the top's budget reference at
-SS and 3.6 to 4.9 ps before it at FF, and ``make check-targets`` puts them 34 to 35 ps before the top registers
-facing them (bound 44 ps). Both are from make signoff run 8. The top's registers behind each port group are
-within 42.5 ps of their clock's mean at SS (limit 44.4 ps, ``u_east/res_data[57]``, top sign-off run 14). ``make
-check-targets`` gives the spread of the port registers for each clock: 49 ps over the 201 registers of ``clk``
-and 8 ps over the 22 of ``hclk``, with extracted parasitics.
+the top's tree, flat timing puts the copies' port registers 31.0 to 33.8 ps before the top registers facing them
+at SS and 5.2 to 7.7 ps before them at FF, and ``make check-targets`` puts them 37 to 39 ps before those registers
+(bound 44 ps). Both are from make signoff run 12. The top's registers behind each port group are within 17.3 ps
+of their clock's mean at SS (limit 44.4 ps, ``u_east/res_data[8]``, top sign-off run 20). ``make check-targets``
+gives the spread of the port registers for each clock: 22 ps over the 201 registers of ``clk`` and 6 ps over the
+22 of ``hclk``, with extracted parasitics.
 
 The port budgets below count from the mean arrival at the registers, not from the pin. The SoC's tree must
 therefore bring ``clk`` to the block's pin about 500 ps (SS) ahead of the SoC registers that drive the west and
@@ -180,8 +195,8 @@ Port budgets
 ------------
 
 The block was closed against these delays outside it, in the functional mode
-(``constraints/motion_stats_func.sdc``, top route run 19). Slack is the block's own worst figure at the port
-group, from the hand-off timing reports of make signoff run 8, which agree with top sign-off run 14.
+(``constraints/motion_stats_func.sdc``, top route run 23). Slack is the block's own worst figure at the port
+group, from the hand-off timing reports of make signoff run 12, which agree with top sign-off run 20.
 
 .. list-table::
    :header-rows: 1
@@ -197,32 +212,32 @@ group, from the hand-off timing reports of make signoff run 8, which agree with 
      - ``pix_data``, ``pix_valid``, ``pix_sof``, ``pix_sol``, ``pix_ready``
      - ``clk``
      - 578 / 0 ps (65% of the period)
-     - +2.9 ps (``pix_data``)
-     - +5.5 ps (``pix_valid``)
+     - +14.2 ps (``pix_data``)
+     - +2.4 ps (``pix_data``)
    * - east
      - ``res_data``, ``res_valid``, ``res_ready``
      - ``clk``
      - 400 / 0 ps
-     - +29.3 ps (``res_ready``)
-     - +9.1 ps (``res_ready``)
+     - +35.5 ps (``res_ready``)
+     - +11.1 ps (``res_ready``)
    * - north
      - ``ahb_*``, ``hresetn``, ``irq``
      - ``hclk``
      - 1,250 / 0 ps
-     - +738.0 ps (``ahb_rdata``)
-     - +15.1 ps (``ahb_wdata``)
+     - +729.7 ps (``ahb_rdata``)
+     - +13.3 ps (``ahb_wdata``)
    * - north
      - ``rst_n``
      - ``clk``
      - asynchronous, bounded to 888.9 ps from the pin, no hold check
-     - +813.2 ps
+     - +809.6 ps
      -
    * - south
      - ``scan_in``, ``scan_out``
      - ``clk`` (chains 0 to 9), ``hclk`` (chain 10)
      - 2,000 / 0 ps in shift (40% of 5 ns); 100 / 0 ps in functional mode, where the chains are idle
-     - +2,367.8 ps in shift (``scan_out``)
-     - +16.1 ps in shift (``scan_in``)
+     - +2,374.4 ps in shift (``scan_out``)
+     - +0.3 ps in shift (``scan_in``)
 
 ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode and at 1 in shift. The pixel port's budget
 assumes that the ISP's downscaler drives it unregistered from across the ISP. A registered driver gives the
@@ -238,19 +253,19 @@ fans out to the broadcast queue at the top, and ``array_stop``, which feeds only
 
    * - partition ports
      - budget outside, max / min
-     - the top's share (``make check-targets``, make signoff run 8)
+     - the top's share (``make check-targets``, make signoff run 12)
    * - ``bcast_data``, ``bcast_kind``, ``bcast_addr``, ``bcast_valid``, ``rslt_ready``, ``rst_n`` (inputs)
      - 444 / 20 ps
-     - at most 438 ps (``bcast_data``)
+     - at most 431 ps (``bcast_data``)
    * - ``rslt_data``, ``rslt_valid`` (outputs)
      - 444 / 0 ps
-     - at most 380 ps (``rslt_valid``)
+     - at most 387 ps (``rslt_valid``)
    * - ``bcast_ready`` (output)
      - 660 / 0 ps
-     - 628 ps
+     - 622 ps
    * - ``array_stop`` (input)
      - 622 / 20 ps
-     - 210 ps
+     - 216 ps
    * - ``scan_in``, ``scan_out``
      - 2,500 ps in shift
      -
@@ -262,7 +277,7 @@ The partition's Liberty views carry limits on its pins, so that the top's repair
 hold the nets into and out of each copy to them (``runs/sad_partition_views_1.rst``). Every input has the
 partition's own slew limit. Every output has the load that its port buffer can still drive, less the partition's
 own wire and pin load, and at most the load at which the view's output transition reaches 320 ps. The figures are
-those of the views in the hand-off package (partition route run 11, the same views as since release 1.1).
+those of the views in the hand-off package (partition route run 15, the same views as since release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +304,8 @@ those of the views in the hand-off package (partition route run 11, the same vie
      - 141.14, 141.29 fF
      - 180.09, 180.10 fF
 
-At the copies' pins in top route run 19 (its final report, worst of the slow and fast corners), none of the 476
-signal pins is over its limit:
+At the copies' pins in top route run 23 after its Vt ECO (its final report, worst of the slow and fast corners),
+none of the 476 signal pins is over its limit:
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +315,14 @@ signal pins is over its limit:
      - worst at the four copies
      - limit
    * - input slew
-     - 206.8 ps (``u_sad3/bcast_data[59]``)
+     - 206.7 ps (``u_sad1/bcast_data[50]``)
      - 320 ps
    * - clock slew
-     - 34.2 ps (``u_sad0/clk``)
+     - 35.6 ps (``u_sad0/clk``)
      - 320 ps
    * - output load
-     - 18.62 fF (``u_sad2/scan_out[1]``)
-     - 87.12 fF at that pin, at least 54.64 fF at any output
+     - 18.25 fF (``u_sad2/scan_out[0]``)
+     - 87.37 fF at that pin, at least 54.64 fF at any output
 
 Release 1.0's views had no such limits. Its top (top route run 14 after its Vt ECO), timed on the new views with
 sign-off's parasitics, has 19 copy inputs over 320 ps (worst 515.6 ps at ``u_sad1/scan_in[0]``), which its
@@ -345,8 +360,8 @@ Scan
   ``scan_mode`` is high for the whole of a scan test.
 * The scan flop has only an inverted output, so a chain with an odd number of flops inverts.
 
-Chain lengths as built, traced and shifted by ``make scan-sim-motion_stats`` on top route run 19 in make signoff
-run 8 (18,048 flops, 2,314 shift cycles, all chains pass):
+Chain lengths as built, traced and shifted by ``make scan-sim-motion_stats`` on top route run 23 in make signoff
+run 12 (18,048 flops, 2,314 shift cycles, all chains pass):
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +396,7 @@ Supplies and bump map
 ---------------------
 
 The block takes VDD and VSS from a bump map on M9 and the sensor's VDDS from one dedicated bump. The map is part of
-the hand-off (``motion_stats_bumps.txt``: net, layer and bump centre in um). As built in top route run 19, and
+the hand-off (``motion_stats_bumps.txt``: net, layer and bump centre in um). As built in top route run 23, and
 unchanged from release 1.0:
 
 * One VDD and VSS pair every 40 um in both directions, 62 VDD and 63 VSS bumps. Each VSS bump is 6 um east and
@@ -408,19 +423,19 @@ activity comes from a run without cell delays, so every figure here is an estima
      - shift
      - run
    * - VDD and VSS, whole block
-     - 278.7 mW
+     - 278.8 mW
      - not measured
-     - top sign-off run 14
+     - top sign-off run 20
    * - of which each partition
      - 50.5 mW
      - not measured
-     - partition sign-off run 16
+     - partition sign-off run 20
    * - VDDS (sensor)
      - 0.27 mW
      - not measured
-     - top sign-off run 14
+     - top sign-off run 20
 
-The block draws 278.7 mW in all (top sign-off run 14, 279.0 mW in release 1.1.1). No power figure exists for shift
+The block draws 278.8 mW in all (top sign-off run 20, 278.7 mW in release 1.2). No power figure exists for shift
 mode. A scan test toggles every flop of the block at 200 MHz and should be planned with the SoC's test power
 budget.
 
@@ -444,32 +459,32 @@ sources at the bumps.
      - VDD
      - 1.32% (9.26 mV, at ``u_sad3``)
      - 2%
-     - top sign-off run 14
+     - top sign-off run 20
    * - top
      - VSS
      - 1.34% (9.40 mV, at ``u_sad1``)
      - 2%
-     - top sign-off run 14
+     - top sign-off run 20
    * - top
      - VDDS
      - 0.15% (1.05 mV, at the sensor)
      - 2%
-     - top sign-off run 14
+     - top sign-off run 20
    * - partition
      - VDD
      - 0.54% (3.80 mV)
      - 1%
-     - partition sign-off run 16
+     - partition sign-off run 20
    * - partition
      - VSS
      - 0.60% (4.21 mV)
      - 1%
-     - partition sign-off run 16
+     - partition sign-off run 20
    * - bump to partition cells
      - VSS
      - 1.94% (9.40 plus 4.21 mV, ``u_sad1``)
      - 3%
-     - ``make ir-sum``, make signoff run 8
+     - ``make ir-sum``, make signoff run 12
 
 ``make ir-sum`` checked that the top's IR run carried each copy at the partition's sign-off power (50.47 mW).
 
@@ -494,23 +509,23 @@ edge is M+4. It is shown three ways:
    * - ``make alarm-latency-gates``
      - 7 alarms of 1 to 40 cycles on each copy: last array edge 3 edges after the rise, first array edge 4 edges
        after the fall; passes on all four copies
-     - the final netlists of top sign-off run 14 and partition sign-off run 16 joined, zero delay (make signoff
-       run 8)
+     - the final netlists of top sign-off run 20 and partition sign-off run 20 joined, zero delay (make signoff
+       run 12)
    * - ``make flat-timing`` (func)
-     - setup at SS: sensor to ``alarm_capture`` +471.1 ps, ``alarm_capture`` to ``alarm_stop`` +726.0 ps,
-       ``alarm_stop`` to each ``stop_q`` +457.1 to +511.8 ps, ``stop_q`` to the gate's enable +400.1 ps; hold at
-       FF: +26.1, +29.1, +59.1 to +83.6 and +193.9 ps
-     - both levels' sign-off netlists and parasitics (top sign-off run 14, partition sign-off run 16), make
-       signoff run 8
+     - setup at SS: sensor to ``alarm_capture`` +480.4 ps, ``alarm_capture`` to ``alarm_stop`` +753.1 ps,
+       ``alarm_stop`` to each ``stop_q`` +447.6 to +518.6 ps, ``stop_q`` to the gate's enable +400.0 ps; hold at
+       FF: +27.7, +13.8, +50.2 to +83.0 and +193.8 ps
+     - both levels' sign-off netlists and parasitics (top sign-off run 20, partition sign-off run 20), make
+       signoff run 12
 
 Flat timing passes in every mode and corner, with every hop of the stop timed.
 
 Flat timing
 -----------
 
-``make flat-timing`` joins both levels' sign-off netlists and parasitics (top sign-off run 14, partition sign-off
-run 16) and times the whole block, with the four copies flat, in both modes at SS (setup) and FF (hold). In make
-signoff run 8 it passes in every mode and corner, with no failing endpoint and every driver annotated:
+``make flat-timing`` joins both levels' sign-off netlists and parasitics (top sign-off run 20, partition sign-off
+run 20) and times the whole block, with the four copies flat, in both modes at SS (setup) and FF (hold). In make
+signoff run 12 it passes in every mode and corner, with no failing endpoint and every driver annotated:
 
 .. list-table::
    :header-rows: 1
@@ -520,33 +535,33 @@ signoff run 8 it passes in every mode and corner, with no failing endpoint and e
      - setup at SS
      - hold at FF
    * - whole block, func
-     - +2.9 ps (``u_ring/read_macro_q[0]`` to ``u_broadcast/queue[2][26]``)
-     - +1.3 ps (``u_sad0/u_link/rslt_data[8]`` to ``u_merge/result[0][8]``)
+     - +12.3 ps (``u_scheduler/timestamp_slot[2]`` to ``u_merge/row_queue[1][22]``)
+     - +0.3 ps (``scan_in[9]`` to the scan input of ``u_gradient/accumulator[2][23]``)
    * - whole block, shift
-     - +2,367.8 ps (to ``scan_out[10]``)
-     - +1.3 ps (the same path)
+     - +2,374.4 ps (to ``scan_out[10]``)
+     - +0.3 ps (the same path)
    * - into the copies, func
-     - +34.7 ps or more (the core reset into ``u_sad1``)
-     - +41.3 ps or more (``u_sad2``)
+     - +103.0 ps or more (the core reset into ``u_sad3``)
+     - +45.6 ps or more (``u_sad2``)
    * - out of the copies, func
-     - +109.3 ps or more (``bcast_ready`` of ``u_sad1``)
-     - +1.3 ps or more (``u_sad0/rslt_data[8]`` to ``u_merge/result[0][8]``)
+     - +116.8 ps or more (``bcast_ready`` of ``u_sad2``)
+     - +2.7 ps or more (``u_sad2/rslt_data[16]`` to ``u_merge/result[2][16]``)
 
-The setup figure equals that of top sign-off run 14, which times the copies on their views. The flat hold of
-+1.3 ps, out of ``u_sad0``, lies below the top's own +2.1 ps (inside ``u_east``): top sign-off times that path on
-the partition's view, flat timing on its netlist and parasitics.
+Both worst figures of the whole block equal those of top sign-off run 20, which times the copies on their views.
+The paths out of the copies are timed by top sign-off on the partition's view and by flat timing on its netlist and
+parasitics, which finds +2.7 ps of hold out of ``u_sad2``.
 
 DRC and LVS
 -----------
 
 Both levels pass DRC and LVS in their sign-off runs, the top on the flat GDS with the partition's layout in each
-copy (top sign-off run 14, partition sign-off run 16). DRC is sampled. On ASAP7 sign-off runs the DRC deck on
+copy (top sign-off run 20, partition sign-off run 20). DRC is sampled. On ASAP7 sign-off runs the DRC deck on
 36 of the partition's 121 and 208 of the top's 1,036 10 um windows in each run, so a sign-off run says nothing
 about the windows that it did not draw. Further runs at other seeds on the partition's final database, which has
 not changed since release 1.0, all clean, bring its windows checked to 102 of 121 (20 seeds, 84.3%,
 ``runs/drc_sample_1.rst``); most of its unchecked windows lie over its register-file banks. The same record's 14
-seeds on the top ran on release 1.1's database; on release 1.2's top only the 208 windows of top sign-off run 14
-were checked. Markers in the rules that stock blocks also break are not judged (195,311 in 19 rules at the top,
+seeds on the top ran on release 1.1's database; on release 1.2.1's top only the 208 windows of top sign-off run 20
+were checked. Markers in the rules that stock blocks also break are not judged (194,913 in 19 rules at the top,
 10,636 in 14 rules in the partition). The SRAMs and the sensor are black boxes in
 both checks. The kit has no LVS deck, so LVS traces the metal to the cells' pins and extracts no device, and the
 top's LVS traces to the copies' pins without checking inside them.
@@ -560,15 +575,15 @@ file name the databases, the sign-off runs and the flat timing reports to take, 
 the package records (``HANDOFF_RELEASE``, ``HANDOFF_RUN_*``, ``HANDOFF_SIGNOFF_RUN_*``). The names have no
 defaults: ``make handoff``, ``make handoff-record`` and a ``make signoff`` that reaches the hand-off steps stop at
 once, with one line for each name that is not given, and ``make handoff-names-bad`` shows each stop. Make signoff
-run 8 gave these names:
+run 12 gave these names:
 
 ::
 
-   make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.2 \
-     HANDOFF_RUN_sad_partition="partition route run 11" \
-     HANDOFF_RUN_motion_stats="top route run 19 with its Vt ECO" \
-     HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 16" \
-     HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 14"
+   make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.2.1 \
+     HANDOFF_RUN_sad_partition="partition route run 15" \
+     HANDOFF_RUN_motion_stats="top route run 23 with its Vt ECO" \
+     HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 20" \
+     HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 20"
 
 Each folder has:
 
@@ -583,7 +598,7 @@ Each folder has:
   budgets by side, each report headed with the release;
 * for the top, the sensor's LEF and Liberty, the bump map and, under ``flat_timing/``, the flat assembly's
   reports;
-* ``MANIFEST.txt``, which begins with the release (``Release: 1.2``) and gives each file's size, SHA-256 and the
+* ``MANIFEST.txt``, which begins with the release (``Release: 1.2.1``) and gives each file's size, SHA-256 and the
   run that made it, and ``SHA256SUMS``.
 
 ``make handoff`` fails before it builds anything when a level's sign-off run did not read that level's database
@@ -595,10 +610,10 @@ manifests into ``runs/`` once the package still matches them and its manifests n
 What was run
 ------------
 
-Make signoff run 8 ran every step of ``make signoff`` from a clean checkout (``runs/signoff_all_6.rst``): the
-partition's flow to GDS and its views (partition route run 11), ``signoff`` with the release bars on the partition
-(partition sign-off run 16), the top's flow to GDS (top route run 19) and its Vt ECO, ``make flat-gds``,
-``signoff`` with the release bars on the top (top sign-off run 14), ``make flat-timing``, both scan shift
+Make signoff run 12 ran every step of ``make signoff`` from a clean checkout (``runs/signoff_all_9.rst``): the
+partition's flow to GDS and its views (partition route run 15), ``signoff`` with the release bars on the partition
+(partition sign-off run 20), the top's flow to GDS (top route run 23) and its Vt ECO, ``make flat-gds``,
+``signoff`` with the release bars on the top (top sign-off run 20), ``make flat-timing``, both scan shift
 simulations, ``make xcheck``, ``make check-targets``, ``make ir-sum``, ``make exceptions``, ``make
 alarm-latency-gates``, ``make mutants-prove`` and the hand-off of both levels. ``make alarm-stop`` and the partition
 unit bench are not steps of it.
@@ -606,22 +621,30 @@ unit bench are not steps of it.
 Open items
 ----------
 
-Both levels are signed off (partition sign-off run 16, top sign-off run 14). What stands against the delivered
+Both levels are signed off (partition sign-off run 20, top sign-off run 20). What stands against the delivered
 database:
 
-* The top's setup at SS is +2.9 ps (``u_ring/read_macro_q[0]`` to ``u_broadcast/queue[2][26]``, and +2.9 ps on
-  ``pix_data`` as well) and its hold at FF +2.1 ps (inside ``u_east``), top sign-off run 14. An SoC that drives
-  the pixel port later than the 578 ps budget takes that from the block; the port's hold is +5.5 ps. The east
-  port's ``res_ready`` has +29.3 ps of setup and +9.1 ps of hold.
-* Out of the copies, flat timing's hold at FF is +1.3 ps (``u_sad0``, ``rslt_data[8]`` to the top's result
-  register, make signoff run 8).
-* The top's ``clk`` port registers lie within 42.5 ps of their clock's mean, against the limit of 44.4 ps, and the
-  copies' port registers are 34 to 35 ps before the top registers facing them (bound 44 ps).
+* The top's hold at FF is +0.3 ps, from ``scan_in[9]`` to the scan input of ``u_gradient/accumulator[2][23]``, in
+  both modes (top sign-off run 20, and flat timing in make signoff run 12). An SoC whose scan driver changes
+  ``scan_in`` sooner after the clock than the budget's 0 ps minimum takes that from the block.
+* At the pixel port, hold at FF is +2.4 ps and setup at SS +14.2 ps (``pix_data``, ``make handoff`` in make
+  signoff run 12). An SoC that drives the port later than the 578 ps budget, or sooner than its 0 ps minimum,
+  takes that from the block. The east port's ``res_ready`` has +35.5 ps of setup and +11.1 ps of hold. The top's
+  own setup at SS is +12.3 ps (``u_scheduler/timestamp_slot[2]`` to ``u_merge/row_queue[1][22]``, top sign-off
+  run 20).
+* Out of the copies, flat timing's hold at FF is +2.7 ps (``u_sad2``, ``rslt_data[16]`` to the top's result
+  register, make signoff run 12).
+* The copies' port registers are 37 to 39 ps before the top registers facing them, against the bound of 44 ps
+  (``make check-targets`` in make signoff run 12). The top's ``clk`` port registers lie within 17.3 ps of their
+  clock's mean (limit 44.4 ps, top sign-off run 20).
+* The worst slew at the top is 307.4 ps at SS (``wire9298/A``), against the limit of 320 ps (top sign-off run 20).
+* Of the partition's port budgets, the top takes 431 ps of 444 ps on ``bcast_data`` and 622 ps of 660 ps after
+  ``bcast_ready`` (``make check-targets`` in make signoff run 12).
 * DRC is sampled (section DRC and LVS). 19 of the partition's 121 windows were drawn by no run
-  (``runs/drc_sample_1.rst``), and of release 1.2's top only sign-off's sample of 208 windows was checked.
+  (``runs/drc_sample_1.rst``), and of release 1.2.1's top only sign-off's sample of 208 windows was checked.
 * No power figure exists for shift mode, and the SRAM powers are estimates.
 
 Closed since release 1.0: the partition's inputs had no slew limit in its views, and 386 ps had been seen at SS
 at the copies' inputs in top route run 9. The views now give every input 320 ps, the top's repair holds the nets
-into the copies to it, and the final report of top route run 19 finds 206.8 ps at worst (section Partition pin
+into the copies to it, and the final report of top route run 23 finds 206.7 ps at worst (section Partition pin
 limits).

@@ -50,8 +50,23 @@ release's row is completed in the commit that records its run.
        counts), two bench runs (``reset_ahb_events``, ``status_events``), the partition's mutants in CI, corrected
        and completed documents; the top laid out again, the partition's database unchanged
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
+   * - 1.2.1
+     - (the commit that records its run)
+     - make signoff run 12 on commit f89a814 (``runs/signoff_all_9.rst``): partition route run 15 and sign-off run
+       20, top route run 23 with its Vt ECO and sign-off run 20
+     - 2026-12-23
+     - the config crossing repaired (after a core reset the core takes the current CTRL and THRESHOLD, and a
+       THRESHOLD written during the reset reaches the sensor after the release), bench run ``alarm_reset`` with
+       THRESHOLD written inside core resets, a second pass of the Vt ECO that keeps the top's share after each
+       partition output within the partition's budget, corrected documents; the top laid out again, the
+       partition's database unchanged
+     - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
 
-Release 1.2's commit differs from commit 91efd1e, which its run was made on, only in the records and documents
+Release 1.2.1's commit differs from commit f89a814, which its run was made on, only in the records and documents
+(``runs/``, ``doc/``, the README) and in ``signoff/pending``, whose one row (the ``bcast_ready`` budget) the run
+closed; with no check failing, the pending list changes no verdict. Three earlier runs toward release
+1.2.1 made no release: make signoff runs 9 and 10 (``runs/signoff_all_7.rst``, ``runs/signoff_all_8.rst``) and run
+11, which was stopped after the partition (``runs/signoff_all_9.rst``). Release 1.2's commit differs from commit 91efd1e, which its run was made on, only in the records and documents
 (``runs/``, ``doc/``, the README). Among the records, ``runs/signoff.csv``, which sign-off's record check reads,
 holds the figures of top sign-off run 14 instead of release 1.1's. Release 1.1.1's commit differs from commit a95ab5f, which its run was made on, only in the records and documents
 (``runs/``, ``doc/``, the README). Release 1.1's commit differs from commit 32ad8e0, which the run was made on, in the records and documents

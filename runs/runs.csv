@@ -86,7 +86,7 @@ route,sad_partition,11,91efd1e,,,,,0,,,make signoff run 8 (release 1.2) from a c
 final,sad_partition,16,91efd1e,31.67,0,9.63,0,0,4333.5,,make signoff run 8 on partition route run 11; SIGNOFF PASS (29 passed) with the release bars; figures equal to run 15; twelve bench runs; mutants 29 of 30 and control 17 of 20 by the design's bench
 route,motion_stats,19,91efd1e,,,,,0,,,make signoff run 8 on partition route run 11; 6_final.odb equal byte for byte to route run 18; 369568 um of wire; 0 markers
 eco,motion_stats,19,91efd1e,2.90,0,2.05,0,0,4562.0,,make signoff run 8; Vt ECO on route run 19 swapped nothing (+2.90/+2.05 ps); top sign-off run 14 SIGNOFF PASS with the release bars (30 passed); IR 1.32%/1.34%/0.15%; power 278.7 mW; 17 of 17 steps passed
-final,motion_stats,16,91efd1e,2.90,0,2.05,0,0,4562.0,,signoff run --record on the build of make signoff run 8 (top route run 19, partition sign-off run 16); SIGNOFF PASS (29 passed; record not applicable while writing); wrote runs/signoff.csv with the figures of top sign-off run 14
+final,motion_stats,16,91efd1e,2.90,0,2.05,0,0,4562.0,,"signoff run --record on the build of make signoff run 8 (top route run 19, partition sign-off run 16); SIGNOFF PASS (29 passed; record not applicable while writing); wrote runs/signoff.csv with the figures of top sign-off run 14"
 route,motion_stats,20,2027b4e,,,,,0,,,trial build with the repaired config crossing on partition route run 12's files; 5_3_fillcell.odb equal byte for byte to route run 21; 0 markers
 eco,motion_stats,20,2027b4e,12.31,0,0.49,0,0,,,Vt ECO on route run 20: 7 cells swapped at its 2 ps margin (+0.84 ps before and +12.31 ps after at SS as the stage reads it)
 final,motion_stats,17,2027b4e,,,,,,,,trial sign-off of route run 20 without a partition report and with the earlier flat GDS: drc lvs levels record failed on those; every other check passed
@@ -101,3 +101,11 @@ route,motion_stats,22,ffcd891,,,,,0,,,make signoff run 10 on partition route run
 eco,motion_stats,22,ffcd891,,,,,,,,make signoff run 10; Vt ECO stopped with a segmentation fault in its budget pass (a path object read after later find_timing_paths calls); the later steps ran on route run 22 without the ECO
 final,motion_stats,19,ffcd891,0.8,0,0.3,0,0,4557.5,30941,make signoff run 10 on route run 22 without its Vt ECO; SIGNOFF PASS (30 passed) with the release bars; power 278.8 mW; check-targets failed (689 ps after u_sad2/bcast_ready of 660); 15 of 17 steps passed
 eco,motion_stats,22-trial,ffcd891,12.31,0,0.49,0,0,,,repaired Vt ECO on a copy of route run 22 in the working checkout: 7 cells in the setup pass and 6 in the budget pass; make check-targets passed every target (bcast_ready share 622 ps of 660); not signed off
+route,sad_partition,14,f89a814,,,,,0,,,make signoff run 11 from a clean clone with no locked limits beside it; 6_final.odb equal byte for byte to partition route runs 6 to 13; the run was stopped at the top's floorplan
+final,sad_partition,19,f89a814,31.67,0,9.63,0,0,4333.5,,make signoff run 11 on partition route run 14; SIGNOFF PASS (28 passed) with the release bars; lock not applicable (no locked limits beside the clone); figures equal to run 18
+route,sad_partition,15,f89a814,,,,,0,,,make signoff run 12 (release 1.2.1) from a clean checkout; 6_final.odb equal byte for byte to partition route runs 6 to 14
+final,sad_partition,20,f89a814,31.67,0,9.63,0,0,4333.5,,make signoff run 12 on partition route run 15; SIGNOFF PASS (29 passed) with the release bars; figures equal to run 19
+route,motion_stats,23,f89a814,,,,,0,,,make signoff run 12 on partition route run 15; 5_3_fillcell.odb equal byte for byte to route runs 20 to 22; 372296 um of wire; 0 markers
+eco,motion_stats,23,f89a814,12.31,0,0.49,0,0,,,make signoff run 12; Vt ECO on route run 23: 7 cells in the setup pass and 6 in the budget pass (u_sad2/bcast_ready 688.8 ps before); the same swaps as the trial on route run 22; 6_final.odb sha256 293fe032...
+final,motion_stats,20,f89a814,12.31,0,0.29,0,0,4557.5,30941,make signoff run 12 (release 1.2.1) on route run 23 after its Vt ECO; SIGNOFF PASS (30 passed) with the release bars; IR 1.32%/1.34%/0.15%; power 278.8 mW; check-targets passed (bcast_ready 622 ps of 660)
+final,motion_stats,21,f89a814,12.31,0,0.29,0,0,4557.5,30941,"signoff run --record --out build/signoff_record/motion_stats on the build of make signoff run 12, started beside its flat timing; SIGNOFF PASS (29 passed; record not applicable while writing); wrote runs/signoff.csv with the figures of top sign-off run 20"
