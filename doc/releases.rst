@@ -51,7 +51,7 @@ release's row is completed in the commit that records its run.
        and completed documents; the top laid out again, the partition's database unchanged
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
    * - 1.2.1
-     - (the commit that records its run)
+     - 1553b72
      - make signoff run 12 on commit f89a814 (``runs/signoff_all_9.rst``): partition route run 15 and sign-off run
        20, top route run 23 with its Vt ECO and sign-off run 20
      - 2026-12-23
