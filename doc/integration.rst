@@ -572,10 +572,13 @@ Hand-off package
 ``make handoff`` builds the package from the routed databases and their sign-off runs into ``build/handoff/``, one
 folder a level. It is built, not committed. ``HANDOFF_DIR`` moves it, and the ``HANDOFF_*`` variables in the make
 file name the databases, the sign-off runs and the flat timing reports to take, and the release and run names that
-the package records (``HANDOFF_RELEASE``, ``HANDOFF_RUN_*``, ``HANDOFF_SIGNOFF_RUN_*``). The names have no
-defaults: ``make handoff``, ``make handoff-record`` and a ``make signoff`` that reaches the hand-off steps stop at
-once, with one line for each name that is not given, and ``make handoff-names-bad`` shows each stop. Make signoff
-run 12 gave these names:
+the package records (``HANDOFF_RELEASE``, ``HANDOFF_RUN_*``, ``HANDOFF_SIGNOFF_RUN_*``). A name that is not given
+is written in the manifest and the timing reports as not named, with the variable that would give it, so ``make
+handoff`` and ``make signoff`` run without them; the paths and checksums in the manifest say what the package was
+made from either way. ``make handoff-record``, which commits the manifests of a released package, stops without
+``HANDOFF_RELEASE`` and refuses a package whose manifest names another release or none. ``make handoff-names-test``
+checks both: ``make signoff`` without the names runs each of its steps, and ``make handoff-record`` refuses. Make
+signoff run 12 gave these names:
 
 ::
 

@@ -1,6 +1,6 @@
 # CI CHECKS
 # Each step runs even when an earlier one failed, and the tally ends the log.
-CI_STEPS ?= ci-lock ci-design ci-exceptions ci-model ci-flow ci-early ci-floorplan signoff-tally-test handoff-names-bad
+CI_STEPS ?= ci-lock ci-design ci-exceptions ci-model ci-flow ci-early ci-floorplan signoff-tally-test handoff-names-test
 
 test:
 	@pass=0; fail=0; failed=""; \

@@ -13,31 +13,23 @@ HANDOFF_RESULTS_motion_stats ?= $(BUILD)/flow/motion_stats/results/asap7/motion_
 HANDOFF_SIGNOFF_sad_partition ?= $(BUILD)/signoff/sad_partition
 HANDOFF_SIGNOFF_motion_stats ?= $(BUILD)/signoff/motion_stats
 
-# Release and run names for the manifests and timing reports. They have no defaults, because every hand-off names
-# its own release, routed databases and sign-off runs, and an old name would be carried into the package unseen.
+# Release and run names for the manifests and timing reports, given on make's command line. A name that is not given
+# is written as not named, with the variable that would give it, so make handoff and make signoff run from a clean
+# checkout without them. The package's paths and checksums say what it was made from in either case. Only
+# make handoff-record needs a name: the release that the package must carry.
 HANDOFF_RELEASE ?=
 HANDOFF_RUN_sad_partition ?=
 HANDOFF_RUN_motion_stats ?=
 HANDOFF_SIGNOFF_RUN_sad_partition ?=
 HANDOFF_SIGNOFF_RUN_motion_stats ?=
 
-handoff_meaning_HANDOFF_RELEASE := the release that the package belongs to (for example 1.1)
-handoff_meaning_HANDOFF_RUN_sad_partition := the name in runs/ of the run that built the partition's routed database
-handoff_meaning_HANDOFF_RUN_motion_stats := the name in runs/ of the run that built the top's routed database, \
-	with its Vt ECO
-handoff_meaning_HANDOFF_SIGNOFF_RUN_sad_partition := the name in runs/ of the partition's sign-off run on that database
-handoff_meaning_HANDOFF_SIGNOFF_RUN_motion_stats := the name in runs/ of the top's sign-off run on that database
+handoff_unnamed_release := not named (no HANDOFF_RELEASE)
+handoff_release = $(or $(strip $(HANDOFF_RELEASE)),$(handoff_unnamed_release))
+handoff_run = $(or $(strip $(HANDOFF_RUN_$(1))),run not named (no HANDOFF_RUN_$(1)))
+handoff_signoff_run = $(or $(strip $(HANDOFF_SIGNOFF_RUN_$(1))),sign-off run not named (no HANDOFF_SIGNOFF_RUN_$(1)))
 
-handoff_names_sad_partition := HANDOFF_RELEASE HANDOFF_RUN_sad_partition HANDOFF_SIGNOFF_RUN_sad_partition
-handoff_names_motion_stats := HANDOFF_RELEASE HANDOFF_RUN_sad_partition HANDOFF_RUN_motion_stats \
-	HANDOFF_SIGNOFF_RUN_motion_stats
-
-# $(1) target, $(2) names it needs. Fails with one line for each name not given, and expands to nothing once every
-# name is set.
-handoff_missing = $(strip $(foreach name,$(1),$(if $(strip $($(name))),,$(name))))
-handoff_require = $(if $(call handoff_missing,$(2)),{ $(foreach name,$(call handoff_missing,$(2)),echo \
-	'$(1): $(name) is not set. Set it on the command line to $(subst ','\'',$(handoff_meaning_$(name))).' >&2;) \
-	exit 1; })
+HANDOFF_NAMES := HANDOFF_RELEASE HANDOFF_RUN_sad_partition HANDOFF_RUN_motion_stats \
+	HANDOFF_SIGNOFF_RUN_sad_partition HANDOFF_SIGNOFF_RUN_motion_stats
 
 # The top's timing views are written against the partition views that its flow and sign-off read.
 HANDOFF_PARTITION_VIEWS ?= $(BUILD)/flow/sad_partition/abstract
@@ -53,7 +45,7 @@ HANDOFF_FREEZE := 9bd71c6
 HANDOFF_RECORD_DIR ?= runs
 
 .PHONY: handoff handoff-sad_partition handoff-motion_stats handoff-inputs-sad_partition handoff-inputs-motion_stats \
-	handoff-record handoff-bad handoff-names-bad flat-gds flat-gds-bad
+	handoff-record handoff-bad handoff-names-test flat-gds flat-gds-bad
 
 handoff: handoff-sad_partition handoff-motion_stats
 
@@ -101,8 +93,8 @@ endef
 # $(1) level, $(2) further arguments. The database must be the one that the sign-off run read.
 define handoff_manifest
 $(PYTHON) scripts/handoff_manifest.py --level $(1) --package $(call handoff_package,$(1)) \
-  --database $(HANDOFF_RESULTS_$(1))/6_final.odb --run "$(HANDOFF_RUN_$(1))" --signoff $(HANDOFF_SIGNOFF_$(1)) \
-  --signoff-run "$(HANDOFF_SIGNOFF_RUN_$(1))" --release "$(HANDOFF_RELEASE)" $(2)
+  --database $(HANDOFF_RESULTS_$(1))/6_final.odb --run "$(call handoff_run,$(1))" --signoff $(HANDOFF_SIGNOFF_$(1)) \
+  --signoff-run "$(call handoff_signoff_run,$(1))" --release "$(handoff_release)" $(2)
 endef
 
 # $(1) level, $(2) extra environment. One session for each corner.
@@ -127,7 +119,7 @@ for mode in func shift; do \
       HANDOFF_WORK=$(call handoff_logs,$(1)) \
       HANDOFF_DATABASE=$(HANDOFF_SIGNOFF_$(1))/layout/final.odb HANDOFF_SPEF=$$package/$(1)_$$corner.spef \
       HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_$(1))/report.json \
-      HANDOFF_SIGNOFF_RUN="$(HANDOFF_SIGNOFF_RUN_$(1))" HANDOFF_RELEASE="$(HANDOFF_RELEASE)" $(2) \
+      HANDOFF_SIGNOFF_RUN="$(call handoff_signoff_run,$(1))" HANDOFF_RELEASE="$(handoff_release)" $(2) \
       $(HANDOFF_SESSION) -log $$log scripts/handoff_timing.tcl > /dev/null || { tail -n 20 $$log; exit 1; }; \
     grep '^handoff timing' $$log; \
   done; \
@@ -151,8 +143,8 @@ handoff_entry = printf '%s\t%s\t%s\t%s\n' "$(2)" "$(3)" "$(or $(4),-)" "$(or $(5
 # $(1) level, $(2) the folder of views that the package's LEF and Liberty must equal, if any
 define handoff_common_entries
 rm -f $(call handoff_logs,$(1))/files.tsv; \
-signoff="$(HANDOFF_SIGNOFF_RUN_$(1))"; views="make handoff on $(HANDOFF_RUN_$(1)), flow/$(1)/abstract.tcl"; \
-$(call handoff_entry,$(1),$(1).gds,$(HANDOFF_RUN_$(1)) (the flow's 6_final.gds),$(HANDOFF_RESULTS_$(1))/6_final.gds); \
+signoff="$(call handoff_signoff_run,$(1))"; views="make handoff on $(call handoff_run,$(1)), flow/$(1)/abstract.tcl"; \
+$(call handoff_entry,$(1),$(1).gds,$(call handoff_run,$(1)) (the flow's 6_final.gds),$(HANDOFF_RESULTS_$(1))/6_final.gds); \
 $(call handoff_entry,$(1),$(1).lef,$$views,$(if $(2),$(2)/$(1).lef)); \
 for corner in slow typical fast; do \
   $(call handoff_entry,$(1),$(1)_$$corner.lib,$$views$(comma) $$corner corner,$(if $(2),$(2)/$(1)_$$corner.lib)); \
@@ -169,7 +161,7 @@ done; \
 for mode in func shift; do \
   for corner in SS FF; do \
     for kind in rpt sdc; do \
-      $(call handoff_entry,$(1),timing/$(1)_$${mode}_$$corner.$$kind,make handoff on $(HANDOFF_RUN_$(1)) with the \
+      $(call handoff_entry,$(1),timing/$(1)_$${mode}_$$corner.$$kind,make handoff on $(call handoff_run,$(1)) with the \
         $$corner SPEF$(comma) scripts/handoff_timing.tcl); \
     done; \
   done; \
@@ -218,7 +210,6 @@ endef
 
 # PARTITION
 handoff-inputs-sad_partition:
-	@$(call handoff_require,handoff-sad_partition,$(handoff_names_sad_partition))
 	@$(call handoff_check_files,sad_partition)
 	@mkdir -p $(call handoff_package,sad_partition)
 	@$(call handoff_manifest,sad_partition,--check-only)
@@ -247,7 +238,6 @@ HANDOFF_TOP_VIEW_SETTINGS := TOP_RESULTS=$(HANDOFF_RESULTS_motion_stats) PARTITI
 # A flat timing log without its verdict line comes from a run that did not finish. A development run, on a placed
 # top or with ideal clocks, is never handed off.
 handoff-inputs-motion_stats:
-	@$(call handoff_require,handoff-motion_stats,$(handoff_names_motion_stats))
 	@$(call handoff_check_files,motion_stats)
 	@[ -s $(HANDOFF_BUMPS) ] || { echo "handoff-motion_stats: the bump map $(HANDOFF_BUMPS) is missing"; exit 1; }
 	@for file in $(addprefix $(HANDOFF_FLAT_TIMING)/,$(HANDOFF_FLAT_TIMING_FILES)); do \
@@ -274,9 +264,9 @@ handoff-motion_stats: handoff-inputs-motion_stats
 	@$(call handoff_budget_history,motion_stats)
 	@$(call handoff_common_entries,motion_stats,); \
 	judged=$(BUILD)/handoff/motion_stats/motion_stats_flat.gds; \
-	$(call handoff_entry,motion_stats,motion_stats_flat.gds,make flat-gds on $(HANDOFF_RUN_motion_stats) and \
-	$(HANDOFF_RUN_sad_partition)$(comma) scripts/flat_gds.py,,$$judged); \
-	$(call handoff_entry,motion_stats,motion_stats_bumps.txt,$(HANDOFF_RUN_motion_stats)$(comma) the floorplan's \
+	$(call handoff_entry,motion_stats,motion_stats_flat.gds,make flat-gds on $(call handoff_run,motion_stats) and \
+	$(call handoff_run,sad_partition)$(comma) scripts/flat_gds.py,,$$judged); \
+	$(call handoff_entry,motion_stats,motion_stats_bumps.txt,$(call handoff_run,motion_stats)$(comma) the floorplan's \
 	bump map from flow/motion_stats/pdn.tcl,$(HANDOFF_BUMPS)); \
 	for view in $(HANDOFF_SENSOR_VIEWS); do \
 	  source=views/$$view; \
@@ -308,7 +298,8 @@ handoff-motion_stats: handoff-inputs-motion_stats
 # The manifests are committed in runs/ for the released package, once the package still matches them and names the
 # release being recorded.
 handoff-record:
-	@$(call handoff_require,handoff-record,HANDOFF_RELEASE)
+	@[ -n "$(strip $(HANDOFF_RELEASE))" ] || { echo 'handoff-record: HANDOFF_RELEASE is not set. Set it on the \
+	  command line to the release that the package belongs to (for example 1.1).' >&2; exit 1; }
 	@for level in sad_partition motion_stats; do \
 	  (cd $(HANDOFF_DIR)/$$level && sha256sum --quiet --strict -c SHA256SUMS) || \
 	    { echo "handoff-record: $(HANDOFF_DIR)/$$level no longer matches its manifest"; exit 1; }; \
@@ -326,7 +317,7 @@ handoff-record:
 # run. Each must fail for its own reason before anything is built. The second case gets flat timing logs that
 # carry only their verdict lines, so that it can fail nowhere else. Both get stand-in names, which no package keeps.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/logs/bad
-HANDOFF_BAD_NAMES := $(foreach name,$(sort $(handoff_names_sad_partition) $(handoff_names_motion_stats)),$(name)=handoff-bad)
+HANDOFF_BAD_NAMES := $(foreach name,$(HANDOFF_NAMES),$(name)=handoff-bad)
 
 handoff-bad:
 	@rm -rf $(HANDOFF_BAD_DIR); mkdir -p $(HANDOFF_BAD_DIR)/no_flat_timing $(HANDOFF_BAD_DIR)/flat_timing; \
@@ -349,35 +340,55 @@ handoff-bad:
 	  echo "handoff-bad: the $$name case was caught"; \
 	done
 
-# Each hand-off target, and make signoff with a hand-off step, without the release and run names. Each must stop
-# at once and name what it lacks, before it reads a database or starts a step. The folders point into the bad
-# folder, so that a missed stop finds no database, and make signoff has stand-in steps only.
-HANDOFF_NAMES_BAD_DIR := $(HANDOFF_DIR)/logs/names_bad
-HANDOFF_NO_NAMES := $(foreach name,$(sort $(handoff_names_sad_partition) $(handoff_names_motion_stats)),$(name)=)
-HANDOFF_NAMES_BAD_PATHS := HANDOFF_DIR=$(HANDOFF_NAMES_BAD_DIR)/package \
-	HANDOFF_RESULTS_sad_partition=$(HANDOFF_NAMES_BAD_DIR)/none HANDOFF_RESULTS_motion_stats=$(HANDOFF_NAMES_BAD_DIR)/none \
-	HANDOFF_SIGNOFF_sad_partition=$(HANDOFF_NAMES_BAD_DIR)/none HANDOFF_SIGNOFF_motion_stats=$(HANDOFF_NAMES_BAD_DIR)/none \
-	SIGNOFF_ALL_DIR=$(HANDOFF_NAMES_BAD_DIR)/signoff_all SIGNOFF_STEPS="signoff-run-fakepass handoff-motion_stats"
+# Names. The hand-off targets and make signoff run without the release and run names: with stand-in steps and
+# folders that hold no database, make signoff must run every step, and the hand-off steps must fail on the missing
+# database, not on a name. make handoff-record must stop at once without HANDOFF_RELEASE, and must refuse a package
+# whose manifest names no release (a stand-in package with valid checksums), writing no record in either case.
+HANDOFF_NAMES_DIR := $(HANDOFF_DIR)/logs/names
+HANDOFF_NO_NAMES := $(foreach name,$(HANDOFF_NAMES),$(name)=)
+HANDOFF_NAMES_PATHS := HANDOFF_DIR=$(HANDOFF_NAMES_DIR)/package HANDOFF_RECORD_DIR=$(HANDOFF_NAMES_DIR)/record \
+	HANDOFF_RESULTS_sad_partition=$(HANDOFF_NAMES_DIR)/none HANDOFF_RESULTS_motion_stats=$(HANDOFF_NAMES_DIR)/none \
+	HANDOFF_SIGNOFF_sad_partition=$(HANDOFF_NAMES_DIR)/none HANDOFF_SIGNOFF_motion_stats=$(HANDOFF_NAMES_DIR)/none \
+	SIGNOFF_ALL_DIR=$(HANDOFF_NAMES_DIR)/signoff_all \
+	SIGNOFF_STEPS="signoff-run-fakepass handoff-sad_partition handoff-motion_stats"
 
-handoff-names-bad:
-	@rm -rf $(HANDOFF_NAMES_BAD_DIR); mkdir -p $(HANDOFF_NAMES_BAD_DIR); \
-	for target in handoff-sad_partition handoff-motion_stats handoff handoff-record signoff; do \
-	  log=$(HANDOFF_NAMES_BAD_DIR)/$$target.log; \
-	  case $$target in \
-	    handoff-record) names=HANDOFF_RELEASE;; \
-	    handoff-sad_partition|handoff) names="$(handoff_names_sad_partition)";; \
-	    *) names="$(handoff_names_motion_stats)";; \
-	  esac; \
-	  if MAKEFILES=$(CURDIR)/tests/signoff_tally/fake_steps.mk $(MAKE) --no-print-directory $$target \
-	      $(HANDOFF_NO_NAMES) $(HANDOFF_NAMES_BAD_PATHS) > $$log 2>&1; then \
-	    echo "handoff-names-bad: $$target passed without the names"; exit 1; fi; \
-	  for name in $$names; do \
-	    grep -q ": $$name is not set\. " $$log || \
-	      { cat $$log; echo "handoff-names-bad: $$target did not ask for $$name"; exit 1; }; \
-	  done; \
-	  if grep -v -e ' is not set\. Set it on the command line to ' -e '^make.*: \*\*\* ' $$log | grep -q .; then \
-	    cat $$log; echo "handoff-names-bad: $$target did more than stop"; exit 1; fi; \
-	  [ ! -e $(HANDOFF_NAMES_BAD_DIR)/package ] && [ ! -e $(HANDOFF_NAMES_BAD_DIR)/signoff_all ] || \
-	    { echo "handoff-names-bad: $$target wrote into its folders"; exit 1; }; \
-	  echo "handoff-names-bad: $$target stopped, asking for" $$(sed -n 's/^[^:]*: \([A-Za-z_]*\) is not set.*/\1/p' $$log); \
-	done
+handoff-names-test:
+	@rm -rf $(HANDOFF_NAMES_DIR); mkdir -p $(HANDOFF_NAMES_DIR); \
+	log=$(HANDOFF_NAMES_DIR)/signoff.log; \
+	if MAKEFILES=$(CURDIR)/tests/signoff_tally/fake_steps.mk $(MAKE) --no-print-directory signoff \
+	    $(HANDOFF_NO_NAMES) $(HANDOFF_NAMES_PATHS) > $$log 2>&1; then \
+	  echo "handoff-names-test: make signoff passed with no database"; exit 1; fi; \
+	for row in "signoff-run-fakepass +PASS" "handoff-sad_partition +FAIL" "handoff-motion_stats +FAIL" \
+	    "1 passed, 0 open, 2 failed: handoff-sad_partition handoff-motion_stats"; do \
+	  grep -q -E "^$$row" $(HANDOFF_NAMES_DIR)/signoff_all/signoff.log || \
+	    { cat $$log; echo "handoff-names-test: make signoff without names has no line '$$row'"; exit 1; }; \
+	done; \
+	for level in sad_partition motion_stats; do \
+	  step=$(HANDOFF_NAMES_DIR)/signoff_all/handoff-$$level.log; \
+	  grep -q "^handoff-$$level: $(HANDOFF_NAMES_DIR)/none/6_final.odb is missing" $$step || \
+	    { cat $$step; echo "handoff-names-test: handoff-$$level failed for another reason"; exit 1; }; \
+	  ! grep -q -i -E 'HANDOFF_(RELEASE|RUN|SIGNOFF_RUN)|not set' $$step || \
+	    { cat $$step; echo "handoff-names-test: handoff-$$level asked for a name"; exit 1; }; \
+	done; \
+	echo "handoff-names-test: make signoff ran every step without the names, and each hand-off step failed only on \
+	its missing database"; \
+	log=$(HANDOFF_NAMES_DIR)/record_unset.log; \
+	if $(MAKE) --no-print-directory handoff-record $(HANDOFF_NO_NAMES) $(HANDOFF_NAMES_PATHS) > $$log 2>&1; then \
+	  echo "handoff-names-test: handoff-record passed without HANDOFF_RELEASE"; exit 1; fi; \
+	grep -q "^handoff-record: HANDOFF_RELEASE is not set\. " $$log || \
+	  { cat $$log; echo "handoff-names-test: handoff-record did not ask for HANDOFF_RELEASE"; exit 1; }; \
+	echo "handoff-names-test: handoff-record stopped without HANDOFF_RELEASE"; \
+	for level in sad_partition motion_stats; do \
+	  package=$(HANDOFF_NAMES_DIR)/package/$$level; mkdir -p $$package; \
+	  printf '%s\n' "$$level hand-off package" "" "Release: $(handoff_unnamed_release)" > $$package/MANIFEST.txt; \
+	  echo stand-in > $$package/$$level.v; \
+	  (cd $$package && sha256sum $$level.v > SHA256SUMS); \
+	done; \
+	log=$(HANDOFF_NAMES_DIR)/record_unnamed.log; \
+	if $(MAKE) --no-print-directory handoff-record $(HANDOFF_NO_NAMES) HANDOFF_RELEASE=9.9 $(HANDOFF_NAMES_PATHS) \
+	    > $$log 2>&1; then \
+	  echo "handoff-names-test: handoff-record took a package that names no release"; exit 1; fi; \
+	grep -q "is the package of release $(handoff_unnamed_release), not of 9\.9" $$log || \
+	  { cat $$log; echo "handoff-names-test: handoff-record failed for another reason"; exit 1; }; \
+	[ ! -e $(HANDOFF_NAMES_DIR)/record ] || { echo "handoff-names-test: handoff-record wrote a record"; exit 1; }; \
+	echo "handoff-names-test: handoff-record refused a package that names no release"

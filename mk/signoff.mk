@@ -9,8 +9,9 @@ SIGNOFF_STEPS := abstract-sad_partition signoff-run-sad_partition gds-motion_sta
 
 .PHONY: signoff signoff-run-sad_partition signoff-run-motion_stats
 
-# SIGNOFF_FLAGS=--release applies the release bars to both levels' runs (make signoff SIGNOFF_FLAGS=--release
-# HANDOFF_RELEASE=1.1 with the run names of mk/handoff.mk).
+# SIGNOFF_FLAGS=--release applies the release bars to both levels' runs. A release run also names its release and
+# runs for the hand-off package (make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.1 with the run names of
+# mk/handoff.mk).
 SIGNOFF_FLAGS ?=
 
 signoff-run-sad_partition signoff-run-motion_stats: signoff-run-%:
@@ -36,13 +37,9 @@ SIGNOFF_FROM ?=
 SIGNOFF_RUN_STEPS = $(if $(SIGNOFF_FROM),$(wordlist $(call signoff_step_index,$(SIGNOFF_FROM)),100,$(SIGNOFF_STEPS)),$(SIGNOFF_STEPS))
 signoff_step_index = $(or $(strip $(foreach i,$(shell seq 1 $(words $(SIGNOFF_STEPS))),$(if $(filter $(1),$(word $(i),$(SIGNOFF_STEPS))),$(i)))),$(error SIGNOFF_FROM=$(1) is not a step of make signoff))
 
-# The hand-off steps need their release and run names (mk/handoff.mk), so a run that reaches them refuses to start
-# without them, rather than fail at its last steps. Names given on the command line reach every step's make.
-SIGNOFF_HANDOFF_NAMES = $(sort $(foreach step,$(filter handoff-sad_partition handoff-motion_stats,$(SIGNOFF_RUN_STEPS)), \
-	$(handoff_names_$(step:handoff-%=%))))
-
+# The hand-off steps take the release and run names of mk/handoff.mk from the command line when they are given,
+# and write them as not named when they are not, so make signoff runs whole without them.
 signoff:
-	@$(call handoff_require,signoff,$(SIGNOFF_HANDOFF_NAMES))
 	@rm -rf $(SIGNOFF_ALL_DIR); mkdir -p $(SIGNOFF_ALL_DIR); \
 	summary=$(SIGNOFF_ALL_DIR)/signoff.log; \
 	passed=0; open=0; failed=""; rows=""; verdicts=""; \

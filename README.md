@@ -193,10 +193,10 @@ is built; it may be a link to a cache folder.
 | `make mutants-prove`, `make mutants-prove-bad` | the equivalence proofs of the surviving mutants of both levels, and the non-equivalent copies that must fail; an undecided proof fails |
 | `make check-targets` | the targets that `signoff` does not measure (SLVT share, start utilization, channels, sensor distance and halo, port-register clocks and port budgets across the levels) |
 | `make ir-sum` | the top's drop at each partition's supply pins plus the partition's own drop, against 3%; fails when the top's IR run did not carry each copy at the partition's sign-off power (`make ir-sum-bad-power`) |
-| `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF and SDC of each level, timing reports, budgets, flat timing logs and the flat GDS under `build/handoff/`, with a checked manifest; needs `HANDOFF_RELEASE` and the run names of `mk/handoff.mk` (`make handoff-names-bad` shows the stop without them) |
+| `make handoff` | GDS, LEF, Liberty, netlist, sign-off's SPEF and SDC of each level, timing reports, budgets, flat timing logs and the flat GDS under `build/handoff/`, with a checked manifest; `HANDOFF_RELEASE` and the run names of `mk/handoff.mk` go into the manifest when given, and are written as not named when not (`make handoff-names-test` checks both this and `make handoff-record`'s refusal of a package that names no release) |
 | `make partition-pins-bad` | the report of the copies' pin slews and loads, which the top's flow prints at placement, global route and the final report, on a view without limits, which it must refuse |
 | `make unit-cells-sad_partition`, `make unit-cells-motion_stats` | cells by unit in a level's database (`UNIT_STAGE`, default `6_final`), as the specification's cell table counts them |
-| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 2 h 48 min in make signoff run 12. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally. It refuses to start without the hand-off names, for example `make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.2.1 HANDOFF_RUN_sad_partition="partition route run 15" HANDOFF_RUN_motion_stats="top route run 23 with its Vt ECO" HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 20" HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 20"` |
+| `make signoff` | every level from a clean checkout to GDS, the top's Vt ECO, `signoff run` on each level, and the project's own checks, with a tally in `build/signoff_all/signoff.log`; 2 h 48 min in make signoff run 12. `SIGNOFF_FLAGS=--release` applies the release bars; `SIGNOFF_FROM=STEP` starts at a step, on the databases already built; `make signoff-tally-test` checks the tally. It needs no variables. A release run adds the release and run names that the hand-off package records, for example `make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.2.1 HANDOFF_RUN_sad_partition="partition route run 15" HANDOFF_RUN_motion_stats="top route run 23 with its Vt ECO" HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 20" HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 20"` |
 
 Each own check has a `-bad` target that feeds it a broken input and passes only when the check fails for the
 right reason. `scripts/drc_windows.py` lists the windows that sampled DRC runs have checked, from their window
