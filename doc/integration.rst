@@ -5,17 +5,21 @@ Integration notes
 ``sad_partition``, the droop and temperature sensor and 8 SRAMs of its own. The SoC places it twice, once per ISP
 pipe. Each placement is complete, with its own sensor and its own VDDS bump pair.
 
-These notes describe release 1.2.1, built and signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of commit f89a814 (make signoff run 12, 17 of 17 steps passed, ``runs/signoff_all_9.rst``). It
-built partition route run 15, the same routed database as in every earlier release, and top route run 23, whose Vt
-ECO swapped 7 cells for setup and 6 for the partition's output budgets. Partition sign-off run 20 and top sign-off
-run 20 end in SIGNOFF PASS with the release bars. Flat timing of both levels together, the summed IR drop, the
-targets that sign-off does not measure and the hand-off package come from the same run, which read the databases
-and parasitics of those two sign-off runs. Every figure names the run it comes from. The package that integration
-takes is that run's ``make handoff`` (manifests in the project's run records, release 1.2.1, run names 15, 23, 20
-and 20).
+These notes describe release 1.2.2, built and signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit 0319dd0 (make signoff run 13, 17 of 17 steps passed, ``runs/signoff_all_10.rst``). It
+built partition route run 16 and top route run 24 with its Vt ECO, byte for byte the routed databases of release
+1.2.1 (partition route run 15, top route run 23), and partition sign-off run 21 and top sign-off run 22 end in
+SIGNOFF PASS with the release bars. Their sign-off figures, flat timing, ``make check-targets`` and ``make ir-sum``
+equal those of release 1.2.1's make signoff run 12, so the figures below still name the runs of make signoff run 12
+that they were read from: partition sign-off run 20, top sign-off run 20 and the own checks of run 12. Every figure
+names the run it comes from. The package that integration takes is the ``make handoff`` of make signoff run 13
+(manifests in the project's run records, release 1.2.2, run names 16, 24, 21 and 22). Release 1.2.2 changes
+nothing in the package's design files: ``make signoff`` and ``make handoff`` now run without the release and run
+names (section Hand-off package).
 
-Against release 1.2, integration sees these changes:
+Against release 1.2.1, the package's layout, netlists, views and constraints are the same; its manifests name
+release 1.2.2 and its runs, and its GDS and SPEF files differ only in the dates that their writers stamp. Against
+release 1.2, release 1.2.1 brought these changes:
 
 * The config crossing was repaired. After a core reset the core takes the current CTRL and THRESHOLD, and a
   THRESHOLD written during a core reset reaches the sensor after the release (specification, section
@@ -560,7 +564,8 @@ copy (top sign-off run 20, partition sign-off run 20). DRC is sampled. On ASAP7 
 about the windows that it did not draw. Further runs at other seeds on the partition's final database, which has
 not changed since release 1.0, all clean, bring its windows checked to 102 of 121 (20 seeds, 84.3%,
 ``runs/drc_sample_1.rst``); most of its unchecked windows lie over its register-file banks. The same record's 14
-seeds on the top ran on release 1.1's database; on release 1.2.1's top only the 208 windows of top sign-off run 20
+seeds on the top ran on release 1.1's database; on the top's database of releases 1.2.1 and 1.2.2 only the 208 windows of a sign-off run (top sign-off run 20, and
+again in top sign-off run 22)
 were checked. Markers in the rules that stock blocks also break are not judged (194,913 in 19 rules at the top,
 10,636 in 14 rules in the partition). The SRAMs and the sensor are black boxes in
 both checks. The kit has no LVS deck, so LVS traces the metal to the cells' pins and extracts no device, and the
@@ -578,15 +583,15 @@ handoff`` and ``make signoff`` run without them; the paths and checksums in the 
 made from either way. ``make handoff-record``, which commits the manifests of a released package, stops without
 ``HANDOFF_RELEASE`` and refuses a package whose manifest names another release or none. ``make handoff-names-test``
 checks both: ``make signoff`` without the names runs each of its steps, and ``make handoff-record`` refuses. Make
-signoff run 12 gave these names:
+signoff run 13, release 1.2.2's run, gave these names:
 
 ::
 
-   make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.2.1 \
-     HANDOFF_RUN_sad_partition="partition route run 15" \
-     HANDOFF_RUN_motion_stats="top route run 23 with its Vt ECO" \
-     HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 20" \
-     HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 20"
+   make signoff SIGNOFF_FLAGS=--release HANDOFF_RELEASE=1.2.2 \
+     HANDOFF_RUN_sad_partition="partition route run 16" \
+     HANDOFF_RUN_motion_stats="top route run 24 with its Vt ECO" \
+     HANDOFF_SIGNOFF_RUN_sad_partition="partition sign-off run 21" \
+     HANDOFF_SIGNOFF_RUN_motion_stats="top sign-off run 22"
 
 Each folder has:
 
@@ -601,7 +606,7 @@ Each folder has:
   budgets by side, each report headed with the release;
 * for the top, the sensor's LEF and Liberty, the bump map and, under ``flat_timing/``, the flat assembly's
   reports;
-* ``MANIFEST.txt``, which begins with the release (``Release: 1.2.1``) and gives each file's size, SHA-256 and the
+* ``MANIFEST.txt``, which begins with the release (``Release: 1.2.2``) and gives each file's size, SHA-256 and the
   run that made it, and ``SHA256SUMS``.
 
 ``make handoff`` fails before it builds anything when a level's sign-off run did not read that level's database
@@ -613,7 +618,9 @@ manifests into ``runs/`` once the package still matches them and its manifests n
 What was run
 ------------
 
-Make signoff run 12 ran every step of ``make signoff`` from a clean checkout (``runs/signoff_all_9.rst``): the
+Make signoff run 13 (release 1.2.2, ``runs/signoff_all_10.rst``) and make signoff run 12 (release 1.2.1,
+``runs/signoff_all_9.rst``) each ran every step of ``make signoff`` from a clean checkout, on the same routed
+databases; make signoff run 14 ran them once more with no variables on make's command line. In run 12 these were: the
 partition's flow to GDS and its views (partition route run 15), ``signoff`` with the release bars on the partition
 (partition sign-off run 20), the top's flow to GDS (top route run 23) and its Vt ECO, ``make flat-gds``,
 ``signoff`` with the release bars on the top (top sign-off run 20), ``make flat-timing``, both scan shift
@@ -644,7 +651,7 @@ database:
 * Of the partition's port budgets, the top takes 431 ps of 444 ps on ``bcast_data`` and 622 ps of 660 ps after
   ``bcast_ready`` (``make check-targets`` in make signoff run 12).
 * DRC is sampled (section DRC and LVS). 19 of the partition's 121 windows were drawn by no run
-  (``runs/drc_sample_1.rst``), and of release 1.2.1's top only sign-off's sample of 208 windows was checked.
+  (``runs/drc_sample_1.rst``), and of the top's database of releases 1.2.1 and 1.2.2 only sign-off's sample of 208 windows was checked.
 * No power figure exists for shift mode, and the SRAM powers are estimates.
 
 Closed since release 1.0: the partition's inputs had no slew limit in its views, and 386 ps had been seen at SS

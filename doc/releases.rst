@@ -61,7 +61,18 @@ release's row is completed in the commit that records its run.
        partition output within the partition's budget, corrected documents; the top laid out again, the
        partition's database unchanged
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
+   * - 1.2.2
+     - (the commit that records its run)
+     - make signoff run 13 on commit 0319dd0 (``runs/signoff_all_10.rst``): partition route run 16 and sign-off run
+       21, top route run 24 with its Vt ECO and sign-off run 22
+     - 2026-12-24
+     - ``make signoff`` and ``make handoff`` run without the release and run names, which the hand-off package
+       records as not named when they are not given (make signoff run 14, with no variables, passed 17 of 17
+       steps); ``make handoff-names-test`` in CI; the same routed databases as release 1.2.1
+     - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
 
+Release 1.2.2's commit differs from commit 0319dd0, which its run was made on, only in the records and documents
+(``runs/``, ``doc/``, the README).
 Release 1.2.1's commit differs from commit f89a814, which its run was made on, only in the records and documents
 (``runs/``, ``doc/``, the README) and in ``signoff/pending``, whose one row (the ``bcast_ready`` budget) the run
 closed; with no check failing, the pending list changes no verdict. Three earlier runs toward release

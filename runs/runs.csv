@@ -109,3 +109,13 @@ route,motion_stats,23,f89a814,,,,,0,,,make signoff run 12 on partition route run
 eco,motion_stats,23,f89a814,12.31,0,0.49,0,0,,,make signoff run 12; Vt ECO on route run 23: 7 cells in the setup pass and 6 in the budget pass (u_sad2/bcast_ready 688.8 ps before); the same swaps as the trial on route run 22; 6_final.odb sha256 293fe032...
 final,motion_stats,20,f89a814,12.31,0,0.29,0,0,4557.5,30941,make signoff run 12 (release 1.2.1) on route run 23 after its Vt ECO; SIGNOFF PASS (30 passed) with the release bars; IR 1.32%/1.34%/0.15%; power 278.8 mW; check-targets passed (bcast_ready 622 ps of 660)
 final,motion_stats,21,f89a814,12.31,0,0.29,0,0,4557.5,30941,"signoff run --record --out build/signoff_record/motion_stats on the build of make signoff run 12, started beside its flat timing; SIGNOFF PASS (29 passed; record not applicable while writing); wrote runs/signoff.csv with the figures of top sign-off run 20"
+route,sad_partition,16,0319dd0,,,,,0,,,make signoff run 13 (release 1.2.2) from a clean checkout; 6_final.odb equal byte for byte to partition route runs 6 to 15
+final,sad_partition,21,0319dd0,31.67,0,9.63,0,0,4333.5,,make signoff run 13 on partition route run 16; SIGNOFF PASS (29 passed) with the release bars; figures equal to run 20
+route,motion_stats,24,0319dd0,,,,,0,,,make signoff run 13 on partition route run 16; 5_3_fillcell.odb equal byte for byte to route runs 20 to 23; 372296 um of wire; 0 markers
+eco,motion_stats,24,0319dd0,12.31,0,0.49,0,0,,,make signoff run 13; Vt ECO on route run 24: the same 7 setup and 6 budget swaps as on route run 23; 6_final.odb sha256 293fe032... as route run 23
+final,motion_stats,22,0319dd0,12.31,0,0.29,0,0,4557.5,30941,make signoff run 13 (release 1.2.2) on route run 24 after its Vt ECO; SIGNOFF PASS (30 passed) with the release bars; figures equal to top sign-off run 20; check-targets passed (bcast_ready 622 ps of 660)
+route,sad_partition,17,0319dd0,,,,,0,,,make signoff run 14 (no variables) from a clean checkout; 6_final.odb equal byte for byte to partition route runs 6 to 16
+final,sad_partition,22,0319dd0,31.67,0,9.63,0,0,4333.5,,make signoff run 14 on partition route run 17; SIGNOFF PASS (29 passed) with sign-off's default bars; figures equal to run 21
+route,motion_stats,25,0319dd0,,,,,0,,,make signoff run 14 on partition route run 17; 5_3_fillcell.odb equal byte for byte to route runs 20 to 24
+eco,motion_stats,25,0319dd0,12.31,0,0.49,0,0,,,make signoff run 14; Vt ECO on route run 25; 6_final.odb sha256 293fe032... as route runs 23 and 24
+final,motion_stats,23,0319dd0,12.31,0,0.29,0,0,4557.5,30941,make signoff run 14 (no variables) on route run 25 after its Vt ECO; SIGNOFF PASS (30 passed) with sign-off's default bars; figures equal to top sign-off run 22; hand-off manifests name no release and no runs
