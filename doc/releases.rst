@@ -62,7 +62,7 @@ release's row is completed in the commit that records its run.
        partition's database unchanged
      - both levels, SIGNOFF PASS with the release bars, 17 of 17 steps
    * - 1.2.2
-     - (the commit that records its run)
+     - 93f6d9e
      - make signoff run 13 on commit 0319dd0 (``runs/signoff_all_10.rst``): partition route run 16 and sign-off run
        21, top route run 24 with its Vt ECO and sign-off run 22
      - 2026-12-24

@@ -26,7 +26,7 @@ picture (`runs/motion_stats_route_mesh.png`). `runs/sad_partition_route.png` dra
 Releases are listed in `doc/releases.rst` (version, commit, make signoff run, what changed). A clone holds no
 tags, so the table names each release's commit: release 1.0 is commit 27d4a33, release 1.1 is commit a53ab6c,
 release 1.1.1 is commit ae2a1dd, release 1.2 is commit f4bfa18, release 1.2.1 is commit 1553b72, and release
-1.2.2 is the commit that adds its row to that table.
+1.2.2 is commit 93f6d9e.
 
 **Release 1.2.2: both levels are signed off with the release bars from one `make signoff` run on a clean
 checkout, and `make signoff` with no variables runs whole.** `make signoff SIGNOFF_FLAGS=--release` ran whole from
