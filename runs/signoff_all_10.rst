@@ -1,5 +1,5 @@
 Make signoff, runs 13 and 14: the release 1.2.2 run and a run without variables
-==============================================================================
+===============================================================================
 
 What changed
 ------------
